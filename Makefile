@@ -59,7 +59,7 @@ place: floorplan
 	  $(ORFS) do-place)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place flow/cts.mk flow/post_cts.tcl, \
+	$(call stage,cts,$(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl, \
 	  $(ORFS) do-cts)
 
 route: cts
@@ -104,6 +104,7 @@ cells-bad:
 
 CHECKS_WORK ?= build/checks
 include scripts/checks.mk
+include scripts/clocks.mk
 
 clean:
 	rm -rf $(FLOW_WORK)

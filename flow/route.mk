@@ -1,3 +1,12 @@
-# Routing and final report settings
+# Routing settings
 
+# Antenna repair after global and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The router's later rounds clear a few dozen markers each on a design of
+# this size, so they stop at 20.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# Final report settings
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl
