@@ -71,27 +71,27 @@ Kind  Packet
 TU command
 ~~~~~~~~~~
 
-========= ================ ====================================================
-Bits      Field            Meaning
-========= ================ ====================================================
-63:62     kind             0
-61:60     size             log2(N) - 2, so 0 is 4x4 and 3 is 32x32
-59:54     luma_mode        intra mode of plane 0, 0 to 34
-53:48     chroma_mode      intra mode of planes 1 and 2, 0 to 34
-47:38     x                left edge in units of 4 samples, a multiple of N/4
-37:28     y                top edge in units of 4 samples, a multiple of N/4
-27:25     transform_skip   bit 25 + c is set when plane c is transform-skipped
-24        colour_transform the TU's residual is YCgCo-R (cu_residual_act_flag)
-23        boundary_off     boundary filters disabled for this TU
-22        picture_start    first TU of a picture
-21:18     picture_id       picture number, read when picture_start is set
-17        avail_corner     sample (x*4-1, y*4-1) is available
-16:13     avail_above_right units of p[N..2N-1][-1]
-12:9      avail_above      units of p[0..N-1][-1]
-8:5       avail_left       units of p[-1][0..N-1]
-4:1       avail_below_left units of p[-1][N..2N-1]
-0         reserved         0
-========= ================ ====================================================
+========= ================= ====================================================
+Bits      Field             Meaning
+========= ================= ====================================================
+63:62     kind              0
+61:60     size              log2(N) - 2, so 0 is 4x4 and 3 is 32x32
+59:54     luma_mode         intra mode of plane 0, 0 to 34
+53:48     chroma_mode       intra mode of planes 1 and 2, 0 to 34
+47:38     x                 left edge in units of 4 samples, a multiple of N/4
+37:28     y                 top edge in units of 4 samples, a multiple of N/4
+27:25     transform_skip    bit 25 + c is set when plane c is transform-skipped
+24        colour_transform  the TU's residual is YCgCo-R (cu_residual_act_flag)
+23        boundary_off      boundary filters disabled for this TU
+22        picture_start     first TU of a picture
+21:18     picture_id        picture number, read when picture_start is set
+17        avail_corner      sample (x*4-1, y*4-1) is available
+16:13     avail_above_right  units of p[N..2N-1][-1]
+12:9      avail_above       units of p[0..N-1][-1]
+8:5       avail_left        units of p[-1][0..N-1]
+4:1       avail_below_left  units of p[-1][N..2N-1]
+0         reserved          0
+========= ================= ====================================================
 
 Modes follow the HEVC numbering: 0 is planar, 1 is DC, and 2 to 34 are the
 angular modes. The chroma mode is the final mode of planes 1 and 2, already
@@ -173,15 +173,15 @@ before it.
 
 Filtering of the reference samples follows the standard with
 ChromaArrayType 3, so it applies to all three planes. No filtering is done
-for DC or for N = 4. Otherwise, with d the smaller of |mode - 26| and
-|mode - 10|, the samples are filtered when d is greater than 7 for N = 8,
+for DC or for N = 4. Otherwise, with d the smaller of ``|mode - 26|`` and
+``|mode - 10|``, the samples are filtered when d is greater than 7 for N = 8,
 1 for N = 16 and 0 for N = 32. Planar, mode 0, is filtered for every N above
 4. The filter is [1 2 1] with rounding, leaving p[-1][2N-1] and p[2N-1][-1]
 as they are.
 
 Strong smoothing replaces the [1 2 1] filter for plane 0 only, when
 ``strong_smoothing`` is set, N = 32, the samples would be filtered, and both
-|p[-1][-1] + p[63][-1] - 2*p[31][-1]| and |p[-1][-1] + p[-1][63] - 2*p[-1][31]|
+``|p[-1][-1] + p[63][-1] - 2*p[31][-1]|`` and ``|p[-1][-1] + p[-1][63] - 2*p[-1][31]|``
 are less than 8. Then pF[-1][y] = ((63-y)*p[-1][-1] + (y+1)*p[-1][63] + 32) >> 6
 for y = 0..62 and pF[x][-1] likewise, with the corner and both far ends
 unchanged. Planes 1 and 2 of the same TU use the [1 2 1] filter.

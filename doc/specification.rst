@@ -164,14 +164,14 @@ registers, and ``scan_en`` for the test enable of its clock gates.
 Memories
 --------
 
-================= ==================== =========================================================
-Instances         Macro                Use
-================= ==================== =========================================================
-``u_line_buf[0..3]``  ``fakeram_256x128``  bank b of the line buffer, 240 of 256 words used
-``u_res_buf[0..2]``   ``fakeram_256x128``  residuals of plane c, eight 16-bit values a word, two
-                                           32x32 TUs
-``u_xpose_bank[0..2]`` ``fakeram7_128x64`` predictions of plane c, eight samples of one row a word
-================= ==================== =========================================================
+========================== ====================== =========================================================
+Instances                  Macro                  Use
+========================== ====================== =========================================================
+``u_line_buf[0..3]``       ``fakeram_256x128``    bank b of the line buffer, 240 of 256 words used
+``u_res_buf[0..2]``        ``fakeram_256x128``    residuals of plane c, eight 16-bit values a word, two
+                                                  32x32 TUs
+``u_xpose_bank[0..2]``     ``fakeram7_128x64``    predictions of plane c, eight samples of one row a word
+========================== ====================== =========================================================
 
 The SRAMs are single-ported. Each wrapper registers the read data at the
 edge after the macro gives it, so an address presented in cycle t gives data
@@ -237,6 +237,27 @@ capture). Where a group has a reset value, the unit's reset is part of the
 gate's enable, because a synchronous reset only acts on a clocked register.
 The pass-through stages and a few control registers that change nearly every
 cycle run ungated.
+
+The tree is built by the flow's ``clock_tree_synthesis`` with our hooks
+around it. Before the tree is built, the ten SRAM clock pins are taken off
+``clk``, because the tree builder otherwise gives macros a tree of their
+own, and in a trial on the place-3 database that clocked them about 300 ps
+away from the registers that write them. The builder then treats the 399
+clock gates as one group and the 884 ungated flops as another, and the 16,460
+gated flops hang below their gates. Clock wires are estimated on M5
+(``set_wire_rc -clock -layer M5``) and the tree uses ``BUFx4``, ``BUFx8``
+and ``BUFx12f``.
+
+After the tree is built, each SRAM gets a ``BUFx8`` of its own, fed from the
+ungated tree net whose arrival, plus the buffer and its wire, comes closest
+to 40 ps ahead of the registers' mean latency. The SRAMs' read paths have
+over 400 ps to spare, while their inputs need about 50 ps of hold, so an
+early macro clock costs nothing on setup and saves hold buffers. The
+constraints are then read again with the tree in place, so that the port
+budgets follow the mean register arrival, and setup and hold are repaired.
+In the flow, ``scan_en`` gets the 3 ns that the shift mode gives it, since it
+changes only in shift, and the flow would otherwise time it against the
+941 ps clock into every clock gate's test enable.
 
 ``rst_n`` is synchronous. It is registered at the pin, and one more register
 for each unit fans it out, so every unit enters and leaves reset two edges

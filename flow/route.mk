@@ -1,5 +1,9 @@
 # Routing settings
 
+# Repair at global route worked 30 minutes on 428 setup endpoints and held at
+# -18 ps on the DPCM sums, so the routed database gets its repair by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Antenna repair after global and after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -18,6 +18,10 @@ place-2    b339a8a  detailed place  -9.9      -0.12     not run   not run (GPL  
 place-3    9866cec  detailed place  +4        0         not run   not run (GPL   not run  122,629   290.0 x 193.3 um,
                                                                   congestion                        49.4%
                                                                   1.07)
+cts-1      1579fc4  clock tree and  +0.02     0         -103 ps   not run        not run  133,705   290.0 x 193.3 um
+                    repair                              (flow),                           (140,160
+                                                        -61.6 at                          with
+                                                        FF alone                          taps)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -27,3 +31,5 @@ Records:
 * ``place-1.rst``: first placement, the fill's 2 ns path
 * ``place-2.rst``: the streaming fill, func WNS -9.9 ps at placement
 * ``place-3.rst``: the carry-save residual path, setup met at placement
+* ``cts-1.rst``: the first clock tree, SRAM clocks on the register tree,
+  hold on the scan inputs

@@ -13,16 +13,16 @@ run passed lock, placement (taps), exceptions, constrained and sdc.
 
 Timing at SS with placement parasitics and ``scan_en`` held at 0, by unit:
 
-========================= =========== ==================================================
-Unit                      WNS (ps)    Worst endpoint
-========================= =========== ==================================================
-``u_predictor/u_ref_fill`` -1,073     ``line[1589]/D``, from the TU registers
-``u_residual_path``       -108        ``stage1_data[0][19]/D`` (DPCM sum)
-``u_tu_sequencer``        +32         ``u_line_buf[2]`` address
-``u_recon``               +64         ``store_data[74]`` of the sequencer
-lanes                     +92         ``g_lane[2].u_pred_lane/sum_ab[14]``
-``u_xbus_pipe``           +196        ``xbus_out[21]`` port
-========================= =========== ==================================================
+========================== =========== ==================================================
+Unit                       WNS (ps)    Worst endpoint
+========================== =========== ==================================================
+``u_predictor/u_ref_fill``  -1,073     ``line[1589]/D``, from the TU registers
+``u_residual_path``        -108        ``stage1_data[0][19]/D`` (DPCM sum)
+``u_tu_sequencer``         +32         ``u_line_buf[2]`` address
+``u_recon``                +64         ``store_data[74]`` of the sequencer
+lanes                      +92         ``g_lane[2].u_pred_lane/sum_ab[14]``
+``u_xbus_pipe``            +196        ``xbus_out[21]`` port
+========================== =========== ==================================================
 
 Whole design: WNS -1,073 ps, TNS -3,645 ns. The placer's final weighted
 congestion was 1.03 (GPL-1005), and global routing was not run.

@@ -17,17 +17,17 @@ constrained and sdc. The placer's final weighted congestion was 1.08
 
 Timing at SS with placement parasitics and ``scan_en`` held at 0:
 
-========================= =========== =========== ==================================================
-Unit                      place-1     place-2     Worst endpoint in place-2
-========================= =========== =========== ==================================================
-``u_predictor/u_ref_fill`` -1,073     +66         ``previous[7]/D``
-``u_residual_path``       -108        -10         ``g_dpcm[2].g_column[6].sums[1][18]/D``
-``u_tu_sequencer``        +32         +57         ``u_line_buf[2]`` address
-``u_recon``               +64         +60         ``hold_data`` of the residual path
-lanes                     +92         +86         ``g_lane[0].u_pred_lane/sum_cd[14]``
-``u_xbus_pipe``           +196        +227        ``xbus_out`` port
-Whole design, WNS / TNS   -1,073 ps   -9.9 ps     TNS -0.12 ns
-========================= =========== =========== ==================================================
+========================== =========== =========== ==================================================
+Unit                       place-1     place-2     Worst endpoint in place-2
+========================== =========== =========== ==================================================
+``u_predictor/u_ref_fill``  -1,073     +66         ``previous[7]/D``
+``u_residual_path``        -108        -10         ``g_dpcm[2].g_column[6].sums[1][18]/D``
+``u_tu_sequencer``         +32         +57         ``u_line_buf[2]`` address
+``u_recon``                +64         +60         ``hold_data`` of the residual path
+lanes                      +92         +86         ``g_lane[0].u_pred_lane/sum_cd[14]``
+``u_xbus_pipe``            +196        +227        ``xbus_out`` port
+Whole design, WNS / TNS    -1,073 ps   -9.9 ps     TNS -0.12 ns
+========================== =========== =========== ==================================================
 
 Func WNS is within 1.1% of the period, inside the 5% that the trial
 placement was to reach. The flow's own report, which leaves ``scan_en`` free

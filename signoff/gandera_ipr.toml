@@ -1,6 +1,9 @@
 include = "signoff/gandera_ipr.limits.toml"
 design = "design.json"
 
+# A flat block of 140,000 cells: every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/gandera_ipr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/gandera_ipr/base/6_final.odb"

@@ -1,0 +1,55 @@
+route-1: first global and detailed route
+========================================
+
+Commit of this record, ``make route`` with 12 threads on the cts-1
+database. Signals are routed on M2 to M7 and clock nets on M4 to M7.
+
+Global route
+------------
+
+Pin access took 8 minutes and global routing 7, with the platform's layer
+adjustment of 0.25. Congestion cleared in the router's extra iterations,
+and the final report has no overflow on any layer:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1171358        495506           42.30%             0 /  0 /  0
+   M3             1589819        499893           31.44%             0 /  0 /  0
+   M4             1224596        402252           32.85%             0 /  0 /  0
+   M5             1282191        120118            9.37%             0 /  0 /  0
+   M6              928304        185930           20.03%             0 /  0 /  0
+   M7              936199         19830            2.12%             0 /  0 /  0
+   Total          7132467       1723529           24.16%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1235489 um
+
+The antenna check after global routing found no violation, so no diode
+was inserted.
+
+A first attempt ran the flow's repair at global route. Its setup repair
+worked 30 minutes on 428 endpoints and stayed at -18 ps on the DPCM sums
+of the residual path, with hold repair still to come, so it was stopped and
+the stage runs without it (``SKIP_INCREMENTAL_REPAIR``). The repair then
+falls to an ECO on the routed database. With global-route parasitics and no
+repair, the flow reports:
+
+=============================== ===================================================
+Figure                          Global route, no repair
+=============================== ===================================================
+Setup WNS / TNS (both corners)  -82.4 ps / -8.49 ns
+Worst setup path                ``first_row`` to ``g_dpcm[2].g_column[0].sums[3][19]``
+Setup skew (flow report)        334 ps
+Slew violations                 100 reported, worst -232 ps at a placement buffer
+Capacitance, fanout             none
+=============================== ===================================================
+
+The worst setup path starts at ``first_row`` of the residual path, clocked
+at 514 ps through the ungated register tree, which the tree builder has
+delayed by seven buffers to meet the clock gates' branches. The tree and
+the scan chain order (see cts-1) are the causes to fix before the repair.
+
+Detailed route
+--------------
+
+Detailed routing started with up to 20 rounds. Its first round used 33 GB
+of memory at 12 threads.
