@@ -73,7 +73,8 @@ final: route
 # Sign-off, then our own checks on the final netlist
 signoff: final
 	signoff run signoff/gandera_ipr.toml; status=$$?; \
-	$(MAKE) --no-print-directory check cells xcheck scan SCAN_NETLIST=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(RESULTS)/6_final.odb \
+	  COUNT_DB=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -91,8 +92,9 @@ check-bad:
 	fi
 
 # Placed cells without taps and fill, and the SLVT share (at most 28%)
+COUNT_DB ?= $(RESULTS)/3_place.odb
 cells:
-	COUNT_DB=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/cell_counts.tcl
+	COUNT_DB=$(COUNT_DB) openroad -exit -no_init scripts/cell_counts.tcl
 
 # The same count held to a 5% SLVT limit must fail
 cells-bad:

@@ -362,8 +362,15 @@ M5 over SRAMs      0.12         0.072          2.7          macro grid over the 
 
 The chip's M8 and M9 straps land on the block's, so those are the supply
 pins. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9
-vias 0.114 um, since the stock via arrays break the spacing rules there. The
-static drop has not been analysed yet.
+vias 0.114 um, since the stock via arrays break the spacing rules there.
+
+For the static drop, sign-off feeds each rail over the block's M9 pins
+along their whole length, because that is where the chip's grid lands on
+the block. No bump or feed point is given, since the chip's own drop down to
+M9 belongs to the chip's share of the budget. The SRAMs count at the
+specification's 3.0 mW for each 256x128 and 1.2 mW for each 128x64, which
+are estimates from abstract models. The drop has not been measured yet,
+because the sign-off run on a routed database is still to come.
 
 Scan
 ----

@@ -12,42 +12,54 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 
 ![Placement density of place-3](runs/images/place-3.png)
 
-The design is **not signed off**. It is placed at full size with every unit
-and all ten SRAMs, setup is met at placement, and the testbench passes
-against the bit-exact model. Throughput, size and everything after
-placement are still open (below).
+The design is **not signed off**. It is placed, clocked and globally
+routed at full size with every unit and all ten SRAMs, and the testbench
+passes against the bit-exact model. Timing after the clock tree,
+throughput and size are open, and the routed database, GDS and the full
+sign-off run are not complete (below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | met at placement (worst +4 ps), not yet routed | place-3, 9866cec |
+| Clock, func at SS | 941 ps, WNS >= 0 | +4 ps at placement, +0.02 ps after the tree and its repair, -82.4 ps at global route without repair | place-3 9866cec, cts-1 1579fc4, route-1 b254297 |
+| Hold at FF | >= 0 with 8 ps uncertainty | -61.6 ps after the tree and 13,154 hold buffers, on scan inputs | cts-1, 1579fc4 |
 | Bench against the model | bit-exact, all runs | 9 of 9 runs pass | sign-off bench, e7e2bf5 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 28 of 30 and 18 of 20 caught | sign-off coverage and mutants, e7e2bf5 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | sign-off coverage, b254297 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 caught | sign-off mutants, b254297 |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | bench workload, e7e2bf5 |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | bench workload, e7e2bf5 |
-| Cells | about 48,000 (ceiling 96,000) | 122,629 placed, without taps | place-3, 9866cec |
-| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um, 49.4% | place-3, 9866cec |
+| Cells | about 48,000 (planned 96,000) | 126,220 synthesized, 122,629 placed, 133,705 after the tree and hold repair (without taps) | sign-off size, place-3, cts-1 |
+| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 49.4% | place-3, 9866cec |
 | Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes | place-3, scan check |
+| Clock gating | throughout | 94.9% of 17,344 flops behind a gate | cts-1, clock report |
+| Insertion delay at port registers | our limit 600 ps | 441 to 511 ps | cts-1, clock report |
 | Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass | place-3, floorplan check |
+| Global route | no overflow | no overflow on M2 to M7 | route-1, b254297 |
 | SLVT share | at most 28% of cells | 15.1% | place-3, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL | xcheck, e7e2bf5 |
-| Hold at FF, clock tree, routing, DRC, LVS, IR drop | see the specification | not run yet | |
+| Detailed route, DRC, LVS, IR drop, routed timing | see the specification | not complete | |
 
 ## What is open
 
-* Timing after placement. Setup is met at placement with 4 ps to spare,
-  but the clock tree, routing, hold at FF and extracted parasitics are still
-  to come.
+* Timing after the tree. The tree builder balances the 399 clock gates'
+  branches against the ungated registers coarsely (334 ps of setup skew in
+  the flow's report), and chains stitched by location cross from one to the
+  other, so hold on scan inputs stays at -62 ps at FF. Setup at global route
+  is -82 ps with no repair. The fix is to stitch chains within a range of
+  clock arrival and balance the gated branches, then repair by ECO on the
+  routed database.
 * Throughput. Both bench figures miss their goals, since the dependent path
   goes through the neighbour stores rather than a write-back port into the
   reference fill, and the next 32x32 array does not yet land in the entries
   that the current TU frees first.
-* Size. The design has 122,629 placed cells, two and a half times the
-  estimate and above the specification's 96,000 ceiling.
+* Size. The design has 126,220 synthesized cells, within sign-off's 1.5
+  times the planned 96,000 but over the plan, and two and a half times the
+  estimate of about 48,000.
 * Latency of dependent TUs from 8x8 up, measured at 52 to 128 cycles against
   the plan's 10-cycle budget, and two surviving mutants in the fill.
-* Clock tree, routing, GDS and the full sign-off run have not been run.
+* Detailed routing, GDS, IR drop, DRC, LVS and the full sign-off run in
+  both modes are not complete.
 
 `signoff/pending` lists each open item with its figure.
 
@@ -62,10 +74,12 @@ found on this machine.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design and bench (mutants included), the flow through placement, the early sign-off run and the floorplan check |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run, the floorplan check and the cell count |
 | `signoff run signoff/gandera_ipr.toml --only lock,design,bench` | the testbench against the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and the same check on a bad input |
+| `make cts`, `make route`, `make final` | clock tree and its repair, global and detailed routing, fill, final report and GDS |
+| `make clocks`, `make clocks-bad` | clock gating share and insertion delay at the port registers after the tree, and the same report held to limits it must fail |
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
 | `make signoff` | every stage to GDS, then the sign-off command and our own checks |
 
