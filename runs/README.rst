@@ -22,6 +22,10 @@ cts-1      1579fc4  clock tree and  +0.02     0         -103 ps   not run       
                     repair                              (flow),                           (140,160
                                                         -61.6 at                          with
                                                         FF alone                          taps)
+route-1    b254297  global route;   -82.4     -8.49     no repair 0              51,645   133,705   290.0 x 193.3 um
+                    detailed route                                               after
+                    stopped in                                                   round 1
+                    round 2
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -33,3 +37,5 @@ Records:
 * ``place-3.rst``: the carry-save residual path, setup met at placement
 * ``cts-1.rst``: the first clock tree, SRAM clocks on the register tree,
   hold on the scan inputs
+* ``route-1.rst``: global route without overflow, and a first detailed
+  route that packs M2

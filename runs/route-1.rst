@@ -1,7 +1,7 @@
 route-1: first global and detailed route
 ========================================
 
-Commit of this record, ``make route`` with 12 threads on the cts-1
+Commit b254297, ``make route`` with 12 threads on the cts-1
 database. Signals are routed on M2 to M7 and clock nets on M4 to M7.
 
 Global route
@@ -51,5 +51,27 @@ the scan chain order (see cts-1) are the causes to fix before the repair.
 Detailed route
 --------------
 
-Detailed routing started with up to 20 rounds. Its first round used 33 GB
-of memory at 12 threads.
+Detailed routing started with up to 20 rounds. The first round took 51
+minutes at 12 threads, with a peak of 45.6 GB of the machine's 47 GB, and
+left 51,645 markers, two thirds of them on M2:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 51645.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0   3216      0    478      0    252      0     16      0      6      0      2
+   Metal Spacing      145      0   1337      0   2739      0    918      0    107      0     56      0      6
+   Recheck             26      0   7782      0   5203      0   1322      0    276      0     97      0     28
+   Short                0      1   4886    173   1063     25    717     30     72     11    131      3      0
+   eolKeepOut           0      0  16599      0   1717      0   1210      0    105      0     27      0      6
+   Total wire length = 1001309 um.
+
+Global routing had put 42% of M2's tracks to use against 9% of M5's and 2%
+of M7's, with the same adjustment of 0.25 on every layer, so the router
+packs M2 and repairs it round by round. The run did not reach the end of
+its rounds within the session and was stopped, so this run has no routed
+database, GDS or sign-off report. The next run should raise the global
+route adjustment on M2 and M3 so that the longer nets go up to M4 to M7,
+judge it at global route, and route with the repair fixed first (see
+cts-1), since each detailed route of this design costs about an hour and a
+half at 12 threads.

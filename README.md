@@ -38,7 +38,8 @@ sign-off run are not complete (below).
 | Global route | no overflow | no overflow on M2 to M7 | route-1, b254297 |
 | SLVT share | at most 28% of cells | 15.1% | place-3, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL | xcheck, e7e2bf5 |
-| Detailed route, DRC, LVS, IR drop, routed timing | see the specification | not complete | |
+| Detailed route | no marker | stopped in round 2, 51,645 markers after round 1, two thirds on M2 | route-1, b254297 |
+| GDS, DRC, LVS, IR drop, routed timing, power | see the specification | not run | |
 
 ## What is open
 
@@ -58,8 +59,10 @@ sign-off run are not complete (below).
   estimate of about 48,000.
 * Latency of dependent TUs from 8x8 up, measured at 52 to 128 cycles against
   the plan's 10-cycle budget, and two surviving mutants in the fill.
-* Detailed routing, GDS, IR drop, DRC, LVS and the full sign-off run in
-  both modes are not complete.
+* Detailed routing. The first run packed M2 (42% of its tracks at global
+  route against 9% on M5) and left 51,645 markers after its first round of
+  51 minutes. It was stopped in the second round, so there is no routed
+  database, GDS, IR drop, DRC, LVS or full sign-off run yet.
 
 `signoff/pending` lists each open item with its figure.
 
