@@ -63,7 +63,7 @@ cts: place
 	  $(ORFS) do-cts)
 
 route: cts
-	$(call stage,route,$(STAMPS)/cts flow/route.mk, \
+	$(call stage,route,$(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl, \
 	  $(ORFS) do-route)
 
 final: route

@@ -1,5 +1,7 @@
 # Routing settings
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
 # Repair at global route worked 30 minutes on 428 setup endpoints and held at
 # -18 ps on the DPCM sums, so the routed database gets its repair by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -75,3 +75,26 @@ route adjustment on M2 and M3 so that the longer nets go up to M4 to M7,
 judge it at global route, and route with the repair fixed first (see
 cts-1), since each detailed route of this design costs about an hour and a
 half at 12 threads.
+
+Global route trial with less of M2 and M3
+-----------------------------------------
+
+A second global route of the same cts-1 database, with adjustments of 0.65
+on M2, 0.5 on M3, 0.3 on M4 and 0.15 on M5 to M7, again ended with no
+overflow:
+
+========= ================== ==================
+Layer     Demand, 0.25 flat  Demand, trial
+========= ================== ==================
+M2        495,506            268,707
+M3        499,893            414,932
+M4        402,252            503,424
+M5        120,118            234,977
+M6        185,930            300,887
+M7        19,830             25,824
+Wire      1,235,489 um       1,262,971 um
+========= ================== ==================
+
+Demand on M2 falls by 46% for 2.2% more wire, so the flow now sets these
+adjustments before global routing (``flow/pre_global_route.tcl``). Detailed
+routing has not been run with them.
