@@ -41,6 +41,11 @@ Run               What it covers
 ``residual``      transform skip and DPCM at -32768 and 32767 in both
                   directions, colour transform on and off
 ``filters``       strong smoothing on plane 0 only, ``boundary_off``, DC filter
+``overlap``       the next TU filled while the TU before it still reads the same
+                  reference entries: a 32x32 planar TU followed by a 16x16 of
+                  mode 21 or 20 that opens the next CTU, and the last 32x32 of
+                  a CTU row followed by the first of the next row, with residual
+                  gaps and output stalls
 ================= ==============================================================
 
 The bench was first run against a behavioural stand-in built on the model
@@ -54,22 +59,58 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs and
-draws mutants of the RTL. On the RTL of commit e7e2bf5 both checks pass:
-the bench caught 28 of 30 mutants over all modules and 18 of 20 in control
-logic. The survivors are:
+draws mutants of the RTL. With the ``overlap`` run added, both checks pass on
+the current RTL:
 
-* ``ipr_ref_fill``, ``index >= live_low[m]`` stuck at 1 (drawn twice) and
-  ``head_live_index[3]`` stuck at 1. Both change only when the next TU's
-  fill writes may proceed against the window of entries that the current TU
-  still reads. No bench run failed, so either the change only delays
-  writes, which the bench measures but does not judge, or no run reaches a
-  write that would land on a live entry. A directed case of back-to-back
-  32x32 TUs whose second array overlaps the first's live entries is still
-  to be written.
-* ``ipr_tu_sequencer``, ``store_right`` stuck at 1: every beat writes its
-  last position into the neighbour store, and the row's last beat then
-  overwrites it. A TU can read that row only after the TU that wrote it is
-  complete, so no legal stream shows the difference.
+=============================== ==================================
+Measure                         Result
+=============================== ==================================
+Lines                           1,389 of 1,391 (99.9%)
+Branches                        546 of 548 (99.6%)
+Mutants over all modules        29 of 30 caught
+Mutants in control logic        18 of 20 caught
+Simulation time, all ten runs   25 s
+=============================== ==================================
+
+The lines and branches left are the ``default`` arm of the reference fill's
+state machine and one ``else`` of the decoder's restart, which no input
+reaches.
+
+The ``overlap`` run catches ``head_live_index[3]`` stuck at 1 in
+``ipr_ref_fill``. The first entry that a 16x16 of mode 21 or 20 projects is
+index -9 or -11, which in the file of a 32x32 planar TU just before it is
+p[-1][8] or p[-1][10], read by its third strip. With the bit stuck that
+write leaves the queue during the second strip, and row 8 or 10 of the
+planar TU comes out wrong. The sequencer holds back a TU whose reference
+samples touch a TU in flight, whether they are marked available or not.
+Inside a CTU row, only a TU of 16x16 or less that opens a CTU can therefore
+be filled under the 32x32 that closed the CTU before it, while a 32x32 can
+follow a 32x32 at the start of a picture, or of a CTU row in a picture
+wider than 64 samples. Residual gaps and
+output stalls do not move the fill against the reads, because a TU issues
+one group every cycle once it has started, but the run keeps them so that
+the order is also seen under back-pressure.
+
+The survivors are:
+
+* ``ipr_ref_fill``, ``index >= live_low[m]`` stuck at 1 (drawn twice). It
+  holds back writes to entries that the TU in flight no longer reads as
+  well, so it can only delay the next fill and never changes a sample. Every
+  run takes the same number of cycles with this mutant as without it, since
+  the delayed writes are done before the next TU may start predicting. The
+  bench does not judge timing, so no run can catch it.
+* ``ipr_tu_sequencer``, ``store_right`` stuck at 1. Every write-back beat
+  writes its last position into the neighbour store, and the last beat of
+  the row then overwrites it. A TU reads row r of the store as available only
+  when that sample lies in the TU just to its left, which the sequencer lets
+  complete before the read. A TU that wrote row r after that one and before
+  the reader would have to lie at or right of the reader's left edge and
+  ahead of it in decoding order, which z-order inside a CTU and raster order
+  of CTUs rule out. This also holds for the row 64 lines away, which shares
+  the store row, for widths of one CTU or less, and after a reset. So the
+  extra writes come only from TUs that the correct write follows. All runs,
+  with widths from 8 to 3840, pass with this mutant in the same number of
+  cycles.
 
 Own checks
 ----------

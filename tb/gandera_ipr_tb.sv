@@ -1194,6 +1194,48 @@ module automatic gandera_ipr_tb;
     stream.whole_picture(make_cfg(200, 1, 0, 0), 64);
   endfunction
 
+  // Fills that overlap the TU in flight
+  function void directed_tu(int x, int y, int size, int luma_mode, int chroma_mode);
+    stream.luma_modes.push_back(luma_mode);
+    stream.chroma_modes.push_back(chroma_mode);
+    void'(stream.random_tu(x, y, size));
+  endfunction
+
+  // Two CTUs a row. CTU 0 ends in a 32x32 planar TU and CTU 1 opens with a 16x16 of mode 21 or 20,
+  // whose first projected entry is p[-1][8] or p[-1][10] of the planar TU, still to be read by its
+  // third strip. CTU 1 ends in a 32x32 that is followed by the 32x32 at the start of the next CTU
+  // row. In neither pair does the second TU read near the first, so its fill runs under the first.
+  function void build_overlap();
+    int first_modes [6] = '{34, 0, 18, 2, 26, 10};
+    int pair;
+    stream.set_picture_id(14);
+    pair = 0;
+    for (int p = 0; p < 2; p++) begin
+      ipr_knobs_t knobs;
+      knobs = default_knobs();
+      knobs.colour_transform_pct = 0;
+      stream.knobs = knobs;
+      stream.begin_picture(make_cfg(128, p == 1, 0, 0), 192);
+      for (int row = 0; row < 3; row++) begin
+        int y;
+        y = 64 * row;
+        directed_tu(0, y, 32, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(32, y, 32, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(0, y + 32, 32, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(32, y + 32, 32, 0, (pair % 2 == 0) ? 1 : 0);
+
+        directed_tu(64, y, 16, (row % 2 == 0) ? 21 : 20, (pair % 2 == 0) ? 21 - row % 2 : 1);
+        directed_tu(80, y, 16, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(64, y + 16, 16, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(80, y + 16, 16, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(96, y, 32, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(64, y + 32, 32, stream.rng.range(0, 34), stream.rng.range(0, 34));
+        directed_tu(96, y + 32, 32, first_modes[pair % 6], first_modes[(pair + 3) % 6]);
+        pair++;
+      end
+    end
+  endfunction
+
   // Stalls
   function void build_stall();
     build_random(8000, 10);
@@ -1298,6 +1340,13 @@ module automatic gandera_ipr_tb;
       "edges": build_edges();
       "residual": build_residual();
       "filters": build_filters();
+      "overlap": begin
+        build_overlap();
+        res_gap_pct = 15;
+        rec_stall_pct = 25;
+        burst_pct = 1;
+        burst_length = 20;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
