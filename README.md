@@ -24,9 +24,9 @@ sign-off run are not complete (below).
 |---|---|---|---|
 | Clock, func at SS | 941 ps, WNS >= 0 | +4 ps at placement, +0.02 ps after the tree and its repair, -82.4 ps at global route without repair | place-3 9866cec, cts-1 1579fc4, route-1 b254297 |
 | Hold at FF | >= 0 with 8 ps uncertainty | -61.6 ps after the tree and 13,154 hold buffers, on scan inputs | cts-1, 1579fc4 |
-| Bench against the model | bit-exact, all runs | 10 of 10 runs pass | sign-off bench, this commit |
+| Bench against the model | bit-exact, all runs | 10 of 10 runs pass | sign-off bench, a6932ed |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | sign-off coverage, b254297 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught (test=overlap) | sign-off mutants, on the bench of this commit |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught (test=overlap) | sign-off mutants, a6932ed |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | bench workload, e7e2bf5 |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | bench workload, e7e2bf5 |
 | Cells | about 48,000 (planned 96,000) | 126,220 synthesized, 122,629 placed, 133,705 after the tree and hold repair (without taps) | sign-off size, place-3, cts-1 |
