@@ -143,9 +143,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # With nothing changed there is nothing to route again
 if {$changed > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  # As in drt_continue.tcl: the router's round 17 rips up every net, so the
+  # repair's routing ends at round 16 at the latest.
+  set end_iteration 16
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    set end_iteration [expr {min($::env(DETAILED_ROUTE_END_ITERATION), 16)}]
   }
+  lappend route_args -droute_end_iter $end_iteration
   detailed_route {*}$route_args
   set iteration 0
   while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
