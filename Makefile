@@ -41,7 +41,7 @@ endef
 
 FLOW_CONSTRAINTS := constraints/gandera_ipr_func.sdc
 
-.PHONY: synth floorplan place cts grt drt1 route eco final signoff check check-bad cells cells-bad clean
+.PHONY: synth floorplan place cts grt drt1 route eco final handoff signoff check check-bad cells cells-bad clean
 
 synth:
 	$(call stage,synth,flow/config.mk flow/synth.mk flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(FLOW_CONSTRAINTS), \
@@ -97,11 +97,22 @@ final: eco
 	$(call stage,final,$(STAMPS)/eco-$(ECO) flow/route.mk flow/upper_layer_rc.tcl, \
 	  $(ORFS) do-finish do-gds)
 
+# Hand-off views: GDS, LEF abstract, netlist, SPEF, SDC, pin order, and the
+# timing model at SS and FF, each corner in a session of its own
+HANDOFF ?= build/handoff
+handoff: final
+	$(call stage,handoff,$(STAMPS)/final flow/handoff.tcl, \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast && \
+	  mkdir -p $(HANDOFF) && \
+	  cp $(RESULTS)/handoff/* $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF)/)
+
 # Sign-off, then our own checks on the final netlist
 signoff: final
 	signoff run signoff/gandera_ipr.toml; status=$$?; \
 	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(RESULTS)/6_final.odb \
 	  COUNT_DB=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
