@@ -37,6 +37,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 append additional_args " -droute_end_iter $end_iteration"
 append additional_args " -verbose 1 -drc_report_iter_step 5"
 
+# The access points of the first rounds are kept in the database. Computed
+# again with the routed wires in place, some pins got none and the router
+# stopped (DRT-1231 on an SDFHx1 D pin of a reference register file), so
+# the routed wires keep the access points that they were made for.
+append additional_args " -no_pin_access"
+
 set all_args [concat [list \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
