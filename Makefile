@@ -75,14 +75,26 @@ drt1: grt
 	  $(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(DRT_FIRST_ITERATIONS) && \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt1.odb)
 
+# The continuation's router stops in its first round (DRT-1231, a pin
+# without an access point inside its worker, on a net whose wire reaches the
+# pin across the worker's edge), so by default the route stage takes drt1's
+# database as it is. DRT_CONTINUE=1 runs flow/drt_continue.tcl.
+DRT_CONTINUE ?= 0
+ifeq ($(DRT_CONTINUE),1)
+ROUTE_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/drt_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue
+else
+ROUTE_STEP = cp $(RESULTS)/5_2_route_drt1.odb $(RESULTS)/5_2_route.odb
+endif
+
 route: drt1
-	$(call stage,route,$(STAMPS)/drt1 flow/route.mk flow/drt.mk flow/drt_continue.tcl, \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/drt_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue && \
+	$(call stage,route-$(DRT_CONTINUE),$(STAMPS)/drt1 flow/route.mk flow/drt.mk flow/drt_continue.tcl flow/drt_edges.tcl, \
+	  $(ROUTE_STEP) && \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb)
 
 # Repair on the routed database (flow/eco.tcl), then fill. ECO=0 takes the
-# routed database as it is.
-ECO ?= 1
+# routed database as it is. The repair's own detailed route starts from
+# routed wires as the continuation does, so it is off by default as well.
+ECO ?= 0
 ifeq ($(ECO),1)
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 else
@@ -90,7 +102,7 @@ ECO_STEP = cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
 endif
 
 eco: route
-	$(call stage,eco-$(ECO),$(STAMPS)/route flow/eco.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
+	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
 	  $(ECO_STEP) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco

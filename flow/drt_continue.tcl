@@ -21,6 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt1.odb 5_1_grt.sdc
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/drt_edges.tcl
 
 set additional_args ""
 append_env_var additional_args dbProcessNode -db_process_node 1

@@ -18,6 +18,11 @@ set view {
   gui::set_display_controls "Blockages/*" visible true
   if {!$::layout_routed} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
+  } else {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
   }
   save_image -resolution 0.5 $::env(LAYOUT_PNG)
 }

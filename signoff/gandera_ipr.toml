@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[0]"]
+reason = "bit 0 of both command packets is reserved, so its port register has no reader and synthesis removes it"
