@@ -13,6 +13,7 @@ estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 report_worst_slack -min
 source $::env(FLOW_SCRIPTS)/port_clock.tcl
+source $::env(FLOW_SCRIPTS)/regs_branch.tcl
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -19,6 +19,7 @@
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set bin_ps [expr {[info exists ::env(SCAN_BIN_PS)] ? $::env(SCAN_BIN_PS) : 10.0}]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 proc restitch_fail {message} {
   error "scan_restitch: $message"
@@ -126,7 +127,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order {}
   set net [$port getNet]
   set head_net ""
-  set tail_link ""
   set guard 0
   while {1} {
     set found [scan_sink $net]
@@ -138,7 +138,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {[$sink getName] ne "scan_out\[$chain\]"} {
         restitch_fail "chain $chain ends at [$sink getName]"
       }
-      set tail_link $link
       break
     }
     if {$head_net eq ""} {
@@ -210,9 +209,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set previous $inst
   }
-  # The tail: the scan_out port, or the first buffer towards it
-  $tail_link disconnect
-  $tail_link connect [[$previous findITerm QN] getNet]
+  # The tail: the scan_out port moves to a buffer of its own on the new last
+  # flop. Moving the buffer towards the port instead would take along any
+  # functional loads that placement's repair put behind it: on cts-3 that
+  # drove five gates of a plane 1 lane 3 multiplier from the wrong flop.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {[$old_net getName] eq [$out_port getName]} {
+    $old_net rename "scan_out_load_$chain"
+  }
+  set port_net [odb::dbNet_create $block [$out_port getName]]
+  $out_port connect $port_net
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect [[$previous findITerm QN] getNet]
+  [$port_buffer findITerm Y] connect $port_net
+  set pin_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], [$pin_box xMin]))}]
+  $port_buffer setLocation $x [$core yMin]
+  $port_buffer setPlacementStatus PLACED
   puts "scan_restitch: chain $chain, [llength $new_order] flops in [dict size $bins] bins"
 }
 
