@@ -59,4 +59,8 @@ Views
 
 The hand-off views are the GDS, the LEF abstract, the netlist, the pin
 order, and Liberty timing models at SS and FF, each written in a session
-with one corner loaded. None of them has been written yet.
+with one corner loaded and from an SDC without the driving cell, since
+the chip drives the ports itself. ``make handoff`` puts them in
+``build/handoff``. They have been written once, from final-1, whose
+netlist still has the scan restitch fault (``runs/final-1.rst``), so they
+are not for use.

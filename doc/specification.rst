@@ -292,7 +292,8 @@ that they feed at SS, and those paths were the worst for setup.
 time, nearest the branch first, while setup TNS improves and hold WNS falls
 by no more than 1 ps. In a trial on the cts-3 database it took two out
 and setup TNS from -3.04 to -0.04 ns (placement parasitics). It runs in the
-ECO stage, on the extracted routing.
+tree stage after the port registers have moved, and again in the ECO stage
+on the extracted routing.
 
 ``rst_n`` is synchronous. It is registered at the pin, and one more register
 for each unit fans it out, so every unit enters and leaves reset two edges
@@ -312,7 +313,12 @@ where a chain by location alone crossed from ungated flops into gated ones
 clocked up to 100 ps later at FF. cts-2 ran with 40 ps bins of the slow
 corner's arrival, which order the branches differently and left 552 hops
 clocked more than 15 ps later at capture at FF; on cts-3 the fast corner's
-arrivals in 10 ps bins left none (1,741 before the restitch). The flop has only an
+arrivals in 10 ps bins left none (1,741 before the restitch). Each
+``scan_out`` port then gets a ``BUFx4`` of its own on the chain's new last
+flop. The path that reached the port before stays with its other loads,
+because placement's repair can put functional gates behind the same buffer
+(on cts-3 five multiplier gates followed the moved buffer to the wrong
+flop, which the equivalence check found). The flop has only an
 inverted output, so a chain inverts at every stage, which the shift
 simulation allows for. ``scan_en`` holds every clock gate open through its
 test enable during shift. Mode ``func`` sets ``scan_en`` to 0 and mode
@@ -414,8 +420,10 @@ along their whole length, because that is where the chip's grid lands on
 the block. No bump or feed point is given, since the chip's own drop down to
 M9 belongs to the chip's share of the budget. The SRAMs count at the
 specification's 3.0 mW for each 256x128 and 1.2 mW for each 128x64, which
-are estimates from abstract models. The drop has not been measured yet,
-because the sign-off run on a routed database is still to come.
+are estimates from abstract models. Sign-off has not measured the drop
+yet, since its workload failed on final-1's netlist. The flow's own
+analysis on final-1, with its own default activity and feed, read
+32.9 mV (5.23%) worst on VDD, over the specification's 3%.
 
 Scan
 ----

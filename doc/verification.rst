@@ -130,3 +130,17 @@ The four-state check on a synthesized netlist reports an unknown
 fill counters into a gate pair whose function is ``~Q & Q``, which is 0 in
 silicon and stays X in a four-state simulation, so the check is judged on
 the RTL.
+
+Netlists
+--------
+
+On final-1 every bench run passes on the synthesized netlist from three
+random starts and from all ones, and every run fails on the final netlist
+by one code value in plane 1. The equivalence check found the cause: 15
+``sum_ab`` registers of plane 1 lane 3 took an operand from another flop
+after the tree stage's scan restitch, which the scan shift does not see,
+because the chain itself stays whole. The restitch is fixed, and with the
+fix the equivalence check passes on the placed database. Against the RTL,
+1,195 registers are reported different, the 15 among them; the rest lie
+next to 34 RTL registers (``u_predictor.angle``) that synthesis merged and
+that have no partner in the netlist, and have not been read yet.

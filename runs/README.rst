@@ -52,6 +52,12 @@ route-3    711e0a3, global route    -15.0     -0.13     +5.0 ps   0             
                     detailed route  repair;   repair)   after                    round 1
                     stopped in      -92.5               235 HB
                     round 2 (twice) before)             buffers
+final-1    7bebd3c, detailed route  -20.9     -0.084    -4.0 ps   0              20,820   137,209   290.0 x 193.3 um,
+           b84c80c  round 0, GDS,   (sign-off (sign-off at FF                    router;            52.6%
+                    full sign-off   at SS)    at SS)    sign-off                 731 DRC,
+                    run                                                          1,441
+                                                                                 LVS
+                                                                                 shorts
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -74,3 +80,6 @@ Records:
   register branch
 * ``route-3.rst``: global route and its repair on cts-3, and the detailed
   route
+* ``final-1.rst``: the first GDS and the whole sign-off run, the router's
+  stop on a pin across a worker edge, and the restitch fault that equiv
+  found

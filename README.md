@@ -10,70 +10,76 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Placement density of place-3](runs/images/place-3.png)
+![Routed layout of final-1, M3 to M7](runs/images/final-1.png)
 
-The design is **not signed off**. It is placed, clocked and globally
-routed at full size with every unit and all ten SRAMs, detailed routing has
-run its first round, and the testbench passes against the bit-exact model.
-Timing, throughput and size are open, and the routed database, GDS and the
-full sign-off run are not complete (below).
+The design is **not signed off**. It has been taken to a GDS at full size
+with every unit and all ten SRAMs, and the whole sign-off run has been made
+on it in both modes (final-1, whose commits `runs/final-1.rst` gives): 15 checks pass, and the
+failures are listed below and in `signoff/pending`. The routing is the
+detailed router's first round only, and the tree stage's scan restitch
+broke one multiplier input, which the sign-off's equivalence check found.
+That fault is fixed in the scripts (commit e5628f4) but the routed database
+has not been rebuilt with the fix.
 
 ## Targets and results
 
+Figures are from the sign-off run on final-1 unless another run is named.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | +4 ps at placement; -18.5 ps at the end of the tree stage (flow, placement parasitics); at global route -92.5 ps before repair and -15.0 ps (TNS -0.13 ns, 14 endpoints) after it, on the DPCM sums fed from the late register branch | place-3 9866cec, cts-3 and route-3 711e0a3 |
-| Hold at FF | >= 0 with 8 ps uncertainty | -68.0 ps after the tree's repair with the HB delay cells (9,815 buffers, total -0.13 ns); +5.0 ps at global route after 235 more | cts-3, route-3 711e0a3 |
-| Bench against the model | bit-exact, all runs | 10 of 10 runs pass | sign-off bench, a6932ed |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | sign-off coverage, b254297 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught (test=overlap) | sign-off mutants, a6932ed |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | bench workload, e7e2bf5 |
-| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | bench workload, e7e2bf5 |
-| Cells | about 48,000 (planned 96,000) | 126,220 synthesized, 122,629 placed, 137,209 at global route (without taps) | sign-off size, place-3, route-3 |
-| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 49.4% | place-3, 9866cec |
-| Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes | place-3, scan check |
+| Clock, func at SS | 941 ps, WNS >= 0 | -20.9 ps, 7 of 36,104 endpoints, -84.1 ps in all (TT +190.7 ps, FF +292.4 ps) | final-1 |
+| Hold at FF | >= 0 with 8 ps uncertainty | -4.0 ps, 5 endpoints, -10.7 ps in all (SS +3.5 ps, TT +5.9 ps) | final-1 |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,576.6 ps at SS, hold as func | final-1 |
+| Bench against the model | bit-exact, all runs | 10 of 10 on the RTL and on the synthesized netlist; every run fails on the final netlist (restitch fault) | final-1 |
+| Equivalence, final to synthesized | every register | 15 of 17,344 registers differ (restitch fault); passes on place-3 with the fixed restitch | final-1; scratch check, e5628f4 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | final-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught | final-1 |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | final-1 |
+| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | final-1 |
+| Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 137,209 placed at the end without taps and fill (116,655 logic cells by sign-off's count) | final-1 |
+| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 52.6% at the end (cells and macros) | final-1, floorplan check |
+| Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes on the final database | final-1, scan check |
 | Clock gating | throughout | 94.9% of 17,344 flops behind a gate | cts-3, clock report |
-| Insertion delay at port registers | our limit 600 ps | inputs 380.9 to 499.4 ps, outputs 373.5 to 476.2 ps at SS | cts-3, clock report |
-| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass | place-3, floorplan check |
-| Global route | no overflow | no overflow on M2 to M7, M2 demand 264,612 for 1,270,601 um of wire | route-3, 711e0a3 |
-| SLVT share | at most 28% of cells | 15.1% placed, 14.6% after the tree, 14.8% at global route | place-3, cts-3, route-3, cell count |
-| No control output unknown after reset | four-state simulation | pass on the RTL | xcheck, e7e2bf5 |
-| Detailed route | no marker | 36,674 markers after round 1, most on M2 (route-1: 51,645); stopped in round 2, no database written | route-3, 711e0a3 and c0d4136 |
-| GDS, DRC, LVS, IR drop, routed timing, power | see the specification | not run | |
+| Port-register skew | sign-off's limit 47.1 ps | 96.1 ps at SS, 62.8 ps at TT, 48.7 ps at FF | final-1 |
+| Clock slew at TT | at most 60 ps | 259 ps on 190 transpose FIFO clock pins | final-1 |
+| Slew and capacitance | Liberty and SDC limits | 20 pins over 320 ps at SS (worst 347 ps); capacitance passes | final-1 |
+| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-1, floorplan check |
+| Detailed route | no marker | 20,820 router markers after the first round (M2 end-of-line keep-outs 11,040) | final-1 |
+| DRC | no class beyond a stock block's | 731 markers in 120 of 600 windows | final-1 |
+| LVS | clean | 1,441 shorts, no open | final-1 |
+| SLVT share | at most 28% of cells | 14.8% | final-1, cell count |
+| No control output unknown after reset | four-state simulation | pass on the RTL | xcheck, final-1 |
+| Static IR drop | 3% per rail | not measured by sign-off (no workload on the final netlist); the flow's own analysis read 5.23% on VDD | final-1 |
+| Power | on the workload | not measured (as IR drop) | final-1 |
 
 ## What is open
 
-* Timing. With the port registers on early taps (`flow/port_clock.tcl`)
-  and the HB delay cells at the tree's hold repair, cts-3 ended at setup
-  -18.5 ps and hold -68.0 ps (one scan input; total -0.13 ns), and global
-  routing's repair reached setup -15.0 ps (TNS -0.13 ns) and hold +5.0 ps
-  (route-3). The worst setup paths start on ungated control registers that
-  the tree builder clocks late behind seven delay buffers;
-  `flow/regs_branch.tcl` trims that chain by setup (in a trial on the cts-3
-  database, TNS -3.04 to -0.04 ns with two buffers out) and runs in the ECO
-  stage, which has not yet run on a routed database.
-* Throughput. Both bench figures miss their goals, since the dependent path
-  goes through the neighbour stores rather than a write-back port into the
-  reference fill, and the next 32x32 array does not yet land in the entries
-  that the current TU frees first.
-* Size. The design has 126,220 synthesized cells, within sign-off's 1.5
-  times the planned 96,000 but over the plan, and two and a half times the
-  estimate of about 48,000.
-* Latency of dependent TUs from 8x8 up, measured at 52 to 128 cycles against
-  the plan's 10-cycle budget. Two mutants survive, one that only delays fill
-  writes and one equivalent on legal streams.
-* Detailed routing. route-3 is the first run to reach detailed routing
-  from a repaired global route (no overflow): its first round left 36,674
-  markers after 71 minutes on 12 threads (peak 46 GB), most of them M2
-  end-of-line keep-outs, against route-1's 51,645. Its second round was on
-  course for about 110 minutes, and the flow's step writes nothing until
-  its last round, so it was stopped, and detailed routing is now two
-  stages (`drt1`, the first round with its database kept, and `route`, the
-  rest on that database by `flow/drt_continue.tcl`). `drt1` then ran the first round again with the same result (36,674 markers, 76 minutes), but the router's `-droute_end_iter 1` also runs round 2, so it was stopped there as well before writing its database; `flow/drt.mk` now asks for round 0 alone (on the flow's small asap7 `gcd` design that ran round 0 alone and wrote its database, and `flow/drt_continue.tcl` took that database from 63 markers to none; on this design neither has run).
-  So there is no routed database, GDS, IR drop, DRC, LVS or full sign-off
-  run yet. From an empty build on this machine, synthesis to the end of the
-  tree takes about 2 hours 10 minutes, global routing with its repair
-  55 minutes, and the first round of detailed routing about 80.
+* Function of the final netlist. The tree stage's scan restitch moved the
+  buffer towards `scan_out[14]` onto the chain's new last flop, and placement's
+  repair had put five gates of the plane 1 lane 3 multiplier behind that
+  buffer. Equivalence and every gate-level run on the final netlist fail,
+  and power and IR drop could not be measured. `flow/scan_restitch.tcl` now
+  gives each `scan_out` port a buffer of its own; on the placed database it
+  passes equivalence, structure and the scan shift. The tree stage and the
+  stages after it must run again.
+* Detailed routing. The router's first round (75 minutes on 12 threads)
+  leaves 20,820 markers, so DRC and LVS fail. Continued on that database the
+  router stops in its first round with DRT-1231, because some nets reach a
+  pin across a worker's edge from the pin's access point.
+  `flow/drt_edges.tcl` removes the wires of those 28,209 nets first; with it
+  the continuation ran 20% of its first round without the error before it
+  was stopped for memory. Until it has run to the end, `DRT_CONTINUE=0`
+  (the default) takes the first round's database as it is, and the ECO is
+  off for the same reason.
+* Timing. Setup misses by 20.9 ps on 7 endpoints and hold by 4.0 ps on 5;
+  port-register skew and the transpose FIFO's clock slew fail.
+  `flow/regs_branch.tcl`, which trims the register branch's delay chain, is
+  now in the tree stage and has not run in the flow yet.
+* Throughput, size and dependent latency. Both bench figures miss their
+  goals, the cell count is two and a half times the estimate, and dependent
+  TUs take 52 to 128 cycles from 8x8 up against the plan's 10.
+* Two mutants survive (one only delays fill writes, one is equivalent on
+  legal streams).
 
 `signoff/pending` lists each open item with its figure.
 
@@ -92,10 +98,18 @@ found on this machine.
 | `signoff run signoff/gandera_ipr.toml --only lock,design,bench` | the testbench against the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and the same check on a bad input |
-| `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; the first round of detailed routing, its database kept; the rest of detailed routing on it; the repair on the routed database (`ECO=0` skips it); fill, final report and GDS |
+| `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; the first round of detailed routing, its database kept; the rest of detailed routing on it (only with `DRT_CONTINUE=1`); the repair on the routed database (only with `ECO=1`); fill, final report and GDS |
 | `make clocks`, `make clocks-bad` | clock gating share and insertion delay at the port registers after the tree, and the same report held to limits it must fail |
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
-| `make signoff` | every stage to GDS, then the sign-off command and our own checks |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, SDC, pin order, and timing models at SS and FF |
+| `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
+
+From an empty build on this machine (12 threads) the stages take about
+13 minutes for synthesis, 47 for placement, 62 for the tree, 55 for global
+routing, 75 for the first round of detailed routing and 17 for the final
+report and GDS; the sign-off run then takes about 65 minutes with `-j 8`.
+`runs/signoff.csv` holds the main figures of the last full run, written by
+`signoff run signoff/gandera_ipr.toml --record`.
 
 `build/` is a link to a folder under `/var/cache`, so a clean checkout starts
 empty and every result is rebuilt from committed files. Stages run again when
