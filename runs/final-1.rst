@@ -103,7 +103,9 @@ loads and gives each ``scan_out`` port a new ``BUFx4`` driven by the new
 last flop, which also answers the seven ports without a buffer. On
 ``3_place.odb`` with the restitch applied in a scratch session (ideal
 clocks), sign-off's equiv and structure checks pass and the scan shift
-passes. The routed database has not been rebuilt with it.
+passes. The tree stage then ran again with it (cts-4, commit e5628f4,
+2,996 s), and sign-off's equiv check passes on its ``4_cts.odb``; the
+stages after the tree have not been rebuilt.
 
 Our own checks on the final database
 ------------------------------------

@@ -60,8 +60,9 @@ Figures are from the sign-off run on final-1 unless another run is named.
   buffer. Equivalence and every gate-level run on the final netlist fail,
   and power and IR drop could not be measured. `flow/scan_restitch.tcl` now
   gives each `scan_out` port a buffer of its own; on the placed database it
-  passes equivalence, structure and the scan shift. The tree stage and the
-  stages after it must run again.
+  passes equivalence, structure and the scan shift, and the tree stage run
+  again with it (cts-4, commit e5628f4) passes equivalence. Global and
+  detailed routing and the final stage must run again.
 * Detailed routing. The router's first round (75 minutes on 12 threads)
   leaves 20,820 markers, so DRC and LVS fail. Continued on that database the
   router stops in its first round with DRT-1231, because some nets reach a
