@@ -5,7 +5,7 @@
 # 374 ps at FF against a mean register arrival of 273 ps there. Port budgets
 # count from that mean, so every input held for 0 ps outside needed about
 # 100 ps of delay before its register. Here each group of ungated port
-# registers that share a leaf net gets a BUFx4 of its own, fed from the
+# registers that share a leaf net gets a buffer of its own, fed from the
 # ungated tree net whose early arrival, plus the buffer and its wire, comes
 # closest to the mean early arrival of all registers (PORT_CLOCK_OFFSET_PS
 # from it). Needs ungated_tree_taps from sram_clock.tcl.
@@ -91,10 +91,49 @@ foreach tap [ungated_tree_taps $block $root_name] {
 puts [format "port_clock: %d ungated port registers in %d groups (%d behind gates stay), target %.1f ps at FF, %d taps" \
   [expr {[dict size $registers] - $gated}] [dict size $groups] $gated $target [llength $taps]]
 
-# Buffer and wire at FF, by analogy with the SRAM fit at SS scaled by 0.6
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Buffer and wire at FF, by analogy with the SRAM fit at SS scaled by 0.6.
+# The buffer stands at its tap and drives the wire to its registers. On
+# final-1 the BUFx4 of the first version left 23 of these nets at 60 to
+# 112 ps of clock slew at TT (limit 60), and the port registers spread
+# over 79 ps at SS, so the buffer is now a BUFx12f (PORT_CLOCK_BUFFER), and
+# a second pass corrects each group's tap by the arrival that the first
+# pass measured.
+set buffer_name [expr {[info exists ::env(PORT_CLOCK_BUFFER)] ? $::env(PORT_CLOCK_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+if {$buffer_master eq "NULL"} {
+  error "port_clock: no master $buffer_name"
+}
+
+# Ahead of each buffer stands a BUFx4 delay stage (PORT_CLOCK_DELAY_STAGE,
+# default 1). Without port_clock the ungated port registers sat 69 to
+# 131 ps before the mean register arrival at SS on a trial tree (29 to 70
+# ps at FF), and with one buffer at the latest taps 31 to 76 ps before it
+# at SS on cts-4: every tap of the ungated tree is early against the gated
+# branches, which hold most registers, so the delay has to come from cells,
+# which scale with the corner as the gated branches do.
+set delay_stage [expr {[info exists ::env(PORT_CLOCK_DELAY_STAGE)] ? $::env(PORT_CLOCK_DELAY_STAGE) : 1}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::port_clock_stage_ps [expr {$delay_stage ? 20.0 : 0.0}]
+
+proc port_clock_pick {taps cx cy target correction} {
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net driver arrival dx dy
+    set distance [expr {(abs($dx - $cx) + abs($dy - $cy)) / 1000.0}]
+    set estimate [expr {$arrival + 33.0 + $::port_clock_stage_ps + 0.57 * $distance + $correction}]
+    set cost [expr {abs($estimate - $target) + 0.3 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $driver $estimate $distance $dx $dy]
+    }
+  }
+  return $best
+}
+
 set index 0
 set moved 0
+set placed {}
 dict for {leaf iterms} $groups {
   for {set first 0} {$first < [llength $iterms]} {incr first $group_limit} {
     set chunk [lrange $iterms $first [expr {$first + $group_limit - 1}]]
@@ -107,23 +146,21 @@ dict for {leaf iterms} $groups {
     }
     set cx [expr {$sx / [llength $chunk]}]
     set cy [expr {$sy / [llength $chunk]}]
-    set best ""
-    set best_cost 1e30
-    foreach tap $taps {
-      lassign $tap net driver arrival dx dy
-      set distance [expr {(abs($dx - $cx) + abs($dy - $cy)) / 1000.0}]
-      set estimate [expr {$arrival + 33.0 + 0.57 * $distance}]
-      set cost [expr {abs($estimate - $target) + 0.3 * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $net $driver $estimate $distance $dx $dy]
-      }
-    }
-    lassign $best net driver estimate distance dx dy
+    lassign [port_clock_pick $taps $cx $cy $target 0.0] net driver estimate distance dx dy
     set buffer [odb::dbInst_create $block $buffer_master port_clkbuf_$index]
     set wire [odb::dbNet_create $block port_clknet_$index]
     $wire setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    set head $buffer
+    if {$delay_stage} {
+      set head [odb::dbInst_create $block $delay_master port_clkdly_$index]
+      set link [odb::dbNet_create $block port_clkdlynet_$index]
+      $link setSigType CLOCK
+      [$head findITerm Y] connect $link
+      [$buffer findITerm A] connect $link
+      $head setLocation $dx $dy
+      $head setPlacementStatus PLACED
+    }
+    [$head findITerm A] connect $net
     [$buffer findITerm Y] connect $wire
     foreach iterm $chunk {
       $iterm disconnect
@@ -132,9 +169,43 @@ dict for {leaf iterms} $groups {
     }
     $buffer setLocation $dx $dy
     $buffer setPlacementStatus PLACED
+    lappend placed [list $buffer $head $wire $cx $cy $estimate]
     incr index
   }
 }
+
+# Second pass: each group's measured mean arrival against its estimate
+estimate_parasitics -placement
+set retapped 0
+foreach entry $placed {
+  lassign $entry buffer head wire cx cy estimate
+  set total 0.0
+  set count 0
+  foreach iterm [$wire getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_min_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "port_clock: no arrival on [$wire getName]"
+  }
+  set correction [expr {$total / $count - $estimate}]
+  lassign [port_clock_pick $taps $cx $cy $target $correction] net driver estimate distance dx dy
+  set old [[$head findITerm A] getNet]
+  if {$net ne $old} {
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+    $buffer setLocation $dx $dy
+    $head setLocation $dx $dy
+    incr retapped
+  }
+}
+puts "port_clock: second pass moved $retapped of $index buffers to another tap"
 
 # What the registers now see
 estimate_parasitics -placement

@@ -12,8 +12,15 @@ estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 report_worst_slack -min
-source $::env(FLOW_SCRIPTS)/port_clock.tcl
+# The register branch is trimmed before the port registers get their taps:
+# run after port_clock.tcl, the trim pulled the ungated tree and the port
+# taps on it earlier, and the port registers sat 31 to 76 ps before the
+# mean register arrival at SS on cts-4 (placement estimate). In this order
+# a trial tree had them at -52.5 to +17.1 ps at SS and -26.8 to +7.1 ps at
+# FF (runs/cts-5-trial.rst).
 source $::env(FLOW_SCRIPTS)/regs_branch.tcl
+source $::env(FLOW_SCRIPTS)/port_clock.tcl
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -13,8 +13,9 @@
 # Here the chain's buffers nearest the branch are taken out one at a time
 # while setup TNS improves and hold WNS (both over the two corners) does not fall by more
 # than 1 ps; the last step that fails is undone by putting a buffer of the
-# same master back on the same net. Sourced after port_clock.tcl and before
-# scan_restitch.tcl, so that the chains are stitched by the final arrivals.
+# same master back on the same net. Sourced before port_clock.tcl, which
+# taps the trimmed tree, and before scan_restitch.tcl, so that the chains
+# are stitched by the final arrivals.
 
 set block [ord::get_db_block]
 set branch [$block findInst clkbuf_regs_0_clk]
