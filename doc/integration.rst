@@ -61,6 +61,7 @@ The hand-off views are the GDS, the LEF abstract, the netlist, the pin
 order, and Liberty timing models at SS and FF, each written in a session
 with one corner loaded and from an SDC without the driving cell, since
 the chip drives the ports itself. ``make handoff`` puts them in
-``build/handoff``. They have been written once, from final-1, whose
-netlist still has the scan restitch fault (``runs/final-1.rst``), so they
-are not for use.
+``build/handoff``. They were last written from final-2
+(``runs/final-2.rst``), whose netlist passes equivalence and the gate-level
+bench but whose routing is the detailed router's first round only, so
+they are not for use at a top yet.

@@ -134,13 +134,14 @@ the RTL.
 Netlists
 --------
 
-On final-1 every bench run passes on the synthesized netlist from three
-random starts and from all ones, and every run fails on the final netlist
+On final-1 every bench run passed on the synthesized netlist from three
+random starts and from all ones, and every run failed on the final netlist
 by one code value in plane 1. The equivalence check found the cause: 15
 ``sum_ab`` registers of plane 1 lane 3 took an operand from another flop
 after the tree stage's scan restitch, which the scan shift does not see,
-because the chain itself stays whole. The restitch is fixed, and with the
-fix the equivalence check passes on the placed database. Against the RTL,
-1,195 registers are reported different, the 15 among them; the rest lie
-next to 34 RTL registers (``u_predictor.angle``) that synthesis merged and
-that have no partner in the netlist, and have not been read yet.
+because the chain itself stays whole. With the restitch fixed, final-2
+passes the equivalence check and every gate-level bench run on the final
+netlist (``runs/final-2.rst``). Against the RTL, 1,182 registers are
+reported different on final-2; they lie next to 34 RTL registers
+(``u_predictor.angle``) that synthesis merged and that have no partner in
+the netlist, and have not been read yet.

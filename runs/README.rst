@@ -58,6 +58,17 @@ final-1    7bebd3c, detailed route  -20.9     -0.084    -4.0 ps   0             
                     run                                                          1,441
                                                                                  LVS
                                                                                  shorts
+cts-4      e5628f4  clock tree,     +40.0     not read  -62.2 ps  not run        not run  not       290.0 x 193.3 um
+                    register branch (flow)              (flow),                           counted
+                    trimmed, fixed                      10,122
+                    restitch                            hold
+                                                        buffers
+final-2    e5628f4, global route,   -3.4      -0.0056   -7.8 ps   0              20,481   137,605   290.0 x 193.3 um,
+           6276bd5  detailed route  (sign-off (sign-off at FF                    router;            52.7%
+                    round 0, GDS,   at SS)    at SS)    sign-off                 788 DRC,
+                    full sign-off                                                1,420
+                    run                                                          LVS
+                                                                                 shorts
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -83,3 +94,10 @@ Records:
 * ``final-1.rst``: the first GDS and the whole sign-off run, the router's
   stop on a pin across a worker edge, and the restitch fault that equiv
   found
+* ``cts-4.rst``: the tree stage with the fixed restitch and the register
+  branch trimmed
+* ``final-2.rst``: the routed database with the fixed restitch and the
+  whole sign-off run; equivalence, the gate-level bench, power and IR
+  drop pass
+* ``cts-5-trial.rst``: scratch trees for the clock slew at the leaves and
+  the port registers' taps

@@ -10,72 +10,71 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-1, M3 to M7](runs/images/final-1.png)
+![Routed layout of final-2, M3 to M7](runs/images/final-2.png)
 
 The design is **not signed off**. It has been taken to a GDS at full size
 with every unit and all ten SRAMs, and the whole sign-off run has been made
-on it in both modes (final-1, whose commits `runs/final-1.rst` gives): 15 checks pass, and the
-failures are listed below and in `signoff/pending`. The routing is the
-detailed router's first round only, and the tree stage's scan restitch
-broke one multiplier input, which the sign-off's equivalence check found.
-That fault is fixed in the scripts (commit e5628f4) but the routed database
-has not been rebuilt with the fix.
+on it in both modes (final-2, whose commits `runs/final-2.rst` gives): 16
+checks pass, and equivalence, the gate-level bench, power and static IR
+drop pass every item. The routing is the detailed router's first round
+only, so the router, DRC and LVS fail; setup and hold miss by a few
+picoseconds, and the clock tree misses the port-register skew and the
+clock slew limits.
 
 ## Targets and results
 
-Figures are from the sign-off run on final-1 unless another run is named.
+Figures are from the sign-off run on final-2 unless another run is named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | -20.9 ps, 7 of 36,104 endpoints, -84.1 ps in all (TT +190.7 ps, FF +292.4 ps) | final-1 |
-| Hold at FF | >= 0 with 8 ps uncertainty | -4.0 ps, 5 endpoints, -10.7 ps in all (SS +3.5 ps, TT +5.9 ps) | final-1 |
-| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,576.6 ps at SS, hold as func | final-1 |
-| Bench against the model | bit-exact, all runs | 10 of 10 on the RTL and on the synthesized netlist; every run fails on the final netlist (restitch fault) | final-1 |
-| Equivalence, final to synthesized | every register | 15 of 17,344 registers differ (restitch fault); passes on place-3 with the fixed restitch | final-1; scratch check, e5628f4 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | final-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught | final-1 |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | final-1 |
-| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | final-1 |
-| Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 137,209 placed at the end without taps and fill (116,655 logic cells by sign-off's count) | final-1 |
-| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 52.6% at the end (cells and macros) | final-1, floorplan check |
-| Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes on the final database | final-1, scan check |
-| Clock gating | throughout | 94.9% of 17,344 flops behind a gate | cts-3, clock report |
-| Port-register skew | sign-off's limit 47.1 ps | 96.1 ps at SS, 62.8 ps at TT, 48.7 ps at FF | final-1 |
-| Clock slew at TT | at most 60 ps | 259 ps on 190 transpose FIFO clock pins | final-1 |
-| Slew and capacitance | Liberty and SDC limits | 20 pins over 320 ps at SS (worst 347 ps); capacitance passes | final-1 |
-| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-1, floorplan check |
-| Detailed route | no marker | 20,820 router markers after the first round (M2 end-of-line keep-outs 11,040) | final-1 |
-| DRC | no class beyond a stock block's | 731 markers in 120 of 600 windows | final-1 |
-| LVS | clean | 1,441 shorts, no open | final-1 |
-| SLVT share | at most 28% of cells | 14.8% | final-1, cell count |
-| No control output unknown after reset | four-state simulation | pass on the RTL | xcheck, final-1 |
-| Static IR drop | 3% per rail | not measured by sign-off (no workload on the final netlist); the flow's own analysis read 5.23% on VDD | final-1 |
-| Power | on the workload | not measured (as IR drop) | final-1 |
+| Clock, func at SS | 941 ps, WNS >= 0 | -3.4 ps, 2 of 36,104 endpoints, -5.6 ps in all (TT +224.0 ps, FF +292.9 ps) | final-2 |
+| Hold at FF | >= 0 with 8 ps uncertainty | -7.8 ps, 4 endpoints, -17.5 ps in all (TT -2.8 ps, SS +8.0 ps) | final-2 |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,548.9 ps at SS, hold as func | final-2 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL, the synthesized and the final netlist | final-2 |
+| Equivalence, final to synthesized | every register | every register equal | final-2 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | final-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 caught | final-2 |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | final-2 |
+| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | final-2 |
+| Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 137,605 placed at the end without taps and fill (116,655 logic cells by sign-off's count) | final-2 |
+| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 52.7% at the end (cells and macros) | final-2, floorplan check |
+| Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes on the final database | final-2, scan check |
+| Clock gating | throughout | 94.9% of 17,344 flops behind a gate | final-2, clock report |
+| Port-register skew | sign-off's limit 47.1 ps | 121.1 ps at SS, 89.6 ps at TT, 73.6 ps at FF | final-2 |
+| Clock slew at TT | at most 60 ps | 179.7 ps, 157 pins over | final-2 |
+| Slew and capacitance | Liberty and SDC limits | 16 pins over 320 ps at SS (worst 345 ps), 5 at FF (323 ps); capacitance passes | final-2 |
+| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-2, floorplan check |
+| Detailed route | no marker | 20,481 router markers after the first round (M2 end-of-line keep-outs 10,665) | final-2 |
+| DRC | no class beyond a stock block's | 788 markers in 120 of 600 windows | final-2 |
+| LVS | clean | 1,420 shorts, no open | final-2 |
+| SLVT share | at most 28% of cells | 14.1% | final-2, cell count |
+| No control output unknown after reset | four-state simulation | pass on the RTL | xcheck, final-2 |
+| Static IR drop | 3% per rail | 1.02% on VDD, 1.00% on VSS (the flow's own analysis, with its default sources, read 5.35%) | final-2 |
+| Power | on the workload | 80.84 mW at TT in func, of which the SRAMs 54.61 mW | final-2 |
 
 ## What is open
 
-* Function of the final netlist. The tree stage's scan restitch moved the
-  buffer towards `scan_out[14]` onto the chain's new last flop, and placement's
-  repair had put five gates of the plane 1 lane 3 multiplier behind that
-  buffer. Equivalence and every gate-level run on the final netlist fail,
-  and power and IR drop could not be measured. `flow/scan_restitch.tcl` now
-  gives each `scan_out` port a buffer of its own; on the placed database it
-  passes equivalence, structure and the scan shift, and the tree stage run
-  again with it (cts-4, commit e5628f4) passes equivalence. Global and
-  detailed routing and the final stage must run again.
-* Detailed routing. The router's first round (75 minutes on 12 threads)
-  leaves 20,820 markers, so DRC and LVS fail. Continued on that database the
-  router stops in its first round with DRT-1231, because some nets reach a
-  pin across a worker's edge from the pin's access point.
-  `flow/drt_edges.tcl` removes the wires of those 28,209 nets first; with it
-  the continuation ran 20% of its first round without the error before it
-  was stopped for memory. Until it has run to the end, `DRT_CONTINUE=0`
-  (the default) takes the first round's database as it is, and the ECO is
-  off for the same reason.
-* Timing. Setup misses by 20.9 ps on 7 endpoints and hold by 4.0 ps on 5;
-  port-register skew and the transpose FIFO's clock slew fail.
-  `flow/regs_branch.tcl`, which trims the register branch's delay chain, is
-  now in the tree stage and has not run in the flow yet.
+* Detailed routing. The router's first round (81 minutes on 12 threads)
+  leaves about 20,500 markers, so the router, DRC and LVS fail. Continued
+  on that database the router stops in its first round with DRT-1231,
+  because some nets reach a pin across a worker's edge from the pin's
+  access point. `flow/drt_edges.tcl` removes the wires of those 28,209
+  nets first; with it the continuation ran 20% of its first round without
+  the error before it was stopped for memory. Until it has run to the end,
+  `DRT_CONTINUE=0` (the default) takes the first round's database as it
+  is, and the ECO is off for the same reason.
+* Clock tree. Port-register skew (121.1 ps at SS) and clock slew (179.7 ps
+  at TT) fail. The tree stage of commit 07f87ea moves far registers to a
+  nearer leaf, strengthens weak leaf drivers, and gives the port register
+  buffers a delay stage after the register branch trim; on scratch trees
+  it took the clock pins over 60 ps from 391 to 1 and the port registers
+  over the limit at SS from 336 to 29 (placement estimates,
+  `runs/cts-5-trial.rst`). It has not run through routing, and the scan
+  chains' first and last flops, which sign-off counts as port registers,
+  are not yet among the registers that it moves.
+* Timing. Setup misses by 3.4 ps on 2 endpoints and hold by 7.8 ps on 4.
+* rtl: 1,182 registers' next states differ from the RTL, next to 34 RTL
+  registers that synthesis merged; not read further.
 * Throughput, size and dependent latency. Both bench figures miss their
   goals, the cell count is two and a half times the estimate, and dependent
   TUs take 52 to 128 cycles from 8x8 up against the plan's 10.
@@ -106,9 +105,10 @@ found on this machine.
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
 
 From an empty build on this machine (12 threads) the stages take about
-13 minutes for synthesis, 47 for placement, 62 for the tree, 55 for global
-routing, 75 for the first round of detailed routing and 17 for the final
-report and GDS; the sign-off run then takes about 65 minutes with `-j 8`.
+13 minutes for synthesis, 47 for placement, 50 to 62 for the tree, 46 to 55
+for global routing, 75 to 95 for the first round of detailed routing and 18
+for the final report and GDS; the sign-off run then takes 65 to 80 minutes
+with `-j 8`.
 `runs/signoff.csv` holds the main figures of the last full run, written by
 `signoff run signoff/gandera_ipr.toml --record`.
 
