@@ -59,7 +59,7 @@ place: floorplan
 	  $(ORFS) do-place)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/regs_branch.tcl flow/clock_leaves.tcl flow/scan_restitch.tcl flow/post_cts.tcl, \
+	$(call stage,cts,$(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/regs_branch.tcl flow/clock_leaves.tcl flow/scan_restitch.tcl flow/chain_ends.tcl flow/post_cts.tcl, \
 	  $(ORFS) do-cts)
 
 grt: cts

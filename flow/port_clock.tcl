@@ -131,6 +131,31 @@ proc port_clock_pick {taps cx cy target correction} {
   return $best
 }
 
+# A buffer (and the delay stage ahead of it) at the tap's place, fed from
+# the tap net; returns the buffer, the cell that the tap feeds, and the new
+# clock net. Also used by chain_ends.tcl.
+proc port_clock_pair {block buffer_master delay_master delay_stage
+                      buffer_name wire_name delay_name link_name tap_net x y} {
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set wire [odb::dbNet_create $block $wire_name]
+  $wire setSigType CLOCK
+  set head $buffer
+  if {$delay_stage} {
+    set head [odb::dbInst_create $block $delay_master $delay_name]
+    set link [odb::dbNet_create $block $link_name]
+    $link setSigType CLOCK
+    [$head findITerm Y] connect $link
+    [$buffer findITerm A] connect $link
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+  }
+  [$head findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $wire
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $head $wire]
+}
+
 set index 0
 set moved 0
 set placed {}
@@ -147,28 +172,14 @@ dict for {leaf iterms} $groups {
     set cx [expr {$sx / [llength $chunk]}]
     set cy [expr {$sy / [llength $chunk]}]
     lassign [port_clock_pick $taps $cx $cy $target 0.0] net driver estimate distance dx dy
-    set buffer [odb::dbInst_create $block $buffer_master port_clkbuf_$index]
-    set wire [odb::dbNet_create $block port_clknet_$index]
-    $wire setSigType CLOCK
-    set head $buffer
-    if {$delay_stage} {
-      set head [odb::dbInst_create $block $delay_master port_clkdly_$index]
-      set link [odb::dbNet_create $block port_clkdlynet_$index]
-      $link setSigType CLOCK
-      [$head findITerm Y] connect $link
-      [$buffer findITerm A] connect $link
-      $head setLocation $dx $dy
-      $head setPlacementStatus PLACED
-    }
-    [$head findITerm A] connect $net
-    [$buffer findITerm Y] connect $wire
+    lassign [port_clock_pair $block $buffer_master $delay_master $delay_stage \
+      port_clkbuf_$index port_clknet_$index port_clkdly_$index port_clkdlynet_$index $net $dx $dy] \
+      buffer head wire
     foreach iterm $chunk {
       $iterm disconnect
       $iterm connect $wire
       incr moved
     }
-    $buffer setLocation $dx $dy
-    $buffer setPlacementStatus PLACED
     lappend placed [list $buffer $head $wire $cx $cy $estimate]
     incr index
   }

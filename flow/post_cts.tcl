@@ -22,6 +22,7 @@ source $::env(FLOW_SCRIPTS)/regs_branch.tcl
 source $::env(FLOW_SCRIPTS)/port_clock.tcl
 source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+source $::env(FLOW_SCRIPTS)/chain_ends.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -69,6 +69,15 @@ final-2    e5628f4, global route,   -3.4      -0.0056   -7.8 ps   0             
                     full sign-off                                                1,420
                     run                                                          LVS
                                                                                  shorts
+cts-5      07f87ea  clock tree,     +47.4     not read  -28.6 ps  not run        not run  not       290.0 x 193.3 um
+                    leaves, port    (flow)              (flow),                           counted
+                    taps after the                      198 hold
+                    trim                                buffers
+grt-5      07f87ea  global route    +2.5      0         +5.1 ps   0              not run  not       290.0 x 193.3 um
+                    and repair on   (after    (after    after 119                         counted
+                    cts-5           repair;   repair)   HB
+                                    -31.3               buffers
+                                    before)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -100,4 +109,6 @@ Records:
   whole sign-off run; equivalence, the gate-level bench, power and IR
   drop pass
 * ``cts-5-trial.rst``: scratch trees for the clock slew at the leaves and
-  the port registers' taps
+  the port registers' taps, and the scan chain ends
+* ``cts-5.rst``: the tree stage with the leaves fixed and the port taps
+  after the register branch trim

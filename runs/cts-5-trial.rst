@@ -49,6 +49,12 @@ offset 20 ps
 D: C with the register branch   -52.5 to +17.1,  -26.8 to +7.1, 1
 trimmed before the port taps,   29 over          0 over
 offset 0
+E: D with offset 10 ps and      -47.0 to +28.7,  -19.9 to       9
+chain_ends.tcl after the        0 over; with the +14.9, 0 over
+restitch                        chain ends on
+                                port buffers
+                                -65.4 to +28.7,
+                                4 of 594 over
 =============================== ================ ============== ===========
 
 In A, ``flow/clock_leaves.tcl`` moved 53 registers to a nearer leaf of
@@ -68,8 +74,16 @@ What it decided
   median of -28.1 ps, with 29 over the limit against 336.
 * Routing moved the port registers 8.7 ps earlier at FF against the tree
   stage's estimate on final-1, so the flow takes D with the taps aimed
-  10 ps late (``PORT_CLOCK_OFFSET_PS = 10`` in ``flow/cts.mk``). That
-  setting has not run.
+  10 ps late (``PORT_CLOCK_OFFSET_PS = 10`` in ``flow/cts.mk``), as in E.
+* On final-2 sign-off counted 971 port registers: the first and last flop
+  of each scan chain as well (the worst at SS was chain 1's last flop on
+  the register branch, 121 ps early). ``flow/chain_ends.tcl`` (E) moves
+  such ends that hang on the ungated tree onto the nearest port buffer
+  within 40 um (6 of 32) or gives them a buffer pair of their own (6); 19
+  ends sit behind gates and stay. With it and the 10 ps offset, no
+  ungated port register was over the limit at SS and 4 chain ends were,
+  against 29 in D; 9 clock pins read over 60 ps against 1 in D, not yet
+  read further.
 * ``flow/clock_leaves.tcl`` takes the slow-corner estimate from 391 clock
   pins over 60 ps to 1. Routed slews read up to 2.8 times the estimate on
   final-1, so whether the 60 ps limit at TT is met is known only after a

@@ -64,14 +64,16 @@ Figures are from the sign-off run on final-2 unless another run is named.
   `DRT_CONTINUE=0` (the default) takes the first round's database as it
   is, and the ECO is off for the same reason.
 * Clock tree. Port-register skew (121.1 ps at SS) and clock slew (179.7 ps
-  at TT) fail. The tree stage of commit 07f87ea moves far registers to a
-  nearer leaf, strengthens weak leaf drivers, and gives the port register
-  buffers a delay stage after the register branch trim; on scratch trees
-  it took the clock pins over 60 ps from 391 to 1 and the port registers
-  over the limit at SS from 336 to 29 (placement estimates,
-  `runs/cts-5-trial.rst`). It has not run through routing, and the scan
-  chains' first and last flops, which sign-off counts as port registers,
-  are not yet among the registers that it moves.
+  at TT) fail on final-2. The tree stage of commit 07f87ea moves far
+  registers to a nearer leaf, strengthens weak leaf drivers, and gives the
+  port register buffers a delay stage after the register branch trim; in
+  the flow (cts-5, `runs/cts-5.rst`) it left no ungated port register over
+  the limit at SS or FF and 9 clock pins over 60 ps (cts-4: 336 and 391),
+  by our own timing with placement parasitics. `flow/chain_ends.tcl`,
+  committed after cts-5, also moves the scan chains' first and last
+  flops, which sign-off counts as port registers (`runs/cts-5-trial.rst`).
+  Global routing on cts-5 met setup (+2.5 ps) and hold (+5.1 ps) after its
+  repair (grt-5); detailed routing has not run on it.
 * Timing. Setup misses by 3.4 ps on 2 endpoints and hold by 7.8 ps on 4.
 * rtl: 1,182 registers' next states differ from the RTL, next to 34 RTL
   registers that synthesis merged; not read further.
