@@ -8,10 +8,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export GRT_SETUP_PASSES = 5
-# route-2b's hold repair met hold after about 70 minutes and went on towards
-# the tree's 15 ps margin; here it stops at 5 ps and the ECO stage repairs
-# hold on the extracted routing.
-export GRT_HOLD_MARGIN = 5
+# route-2b's hold repair (cts-2 tree) met hold after about 70 minutes and
+# went on towards the tree's 15 ps margin, so the margin here was 5 ps. On
+# final-2 that left hold at FF 7.8 ps short at sign-off (+4.9 ps here), and
+# the ECO stage is off by default, so the margin is now 15 ps. grt-5's
+# repair (cts-5 tree) needed 119 hold buffers for 5 ps. The setup margin of
+# 5 ps and the slew and capacitance margin of 10% answer final-2's setup
+# miss (-3.4 ps) and its 16 slew misses (at most 8% over the limit).
+export GRT_HOLD_MARGIN = 15
+export GRT_SETUP_MARGIN = 5
+export GRT_SLEW_MARGIN = 10
 
 # Antenna repair after global and after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
