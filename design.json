@@ -31,7 +31,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=stall",
                  "+test=config", "+test=reset", "+test=edges", "+test=residual", "+test=filters",
-                 "+test=overlap"]
+                 "+test=overlap", "+test=handover"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipr_model_pkg.sv",

@@ -46,6 +46,9 @@ Run               What it covers
                   mode 21 or 20 that opens the next CTU, and the last 32x32 of
                   a CTU row followed by the first of the next row, with residual
                   gaps and output stalls
+``handover``      picture turns with the output free: a 16x16 planar TU that
+                  closes a picture followed by a 32x32 of mode 10 to 17 that
+                  opens the next, timed from first beat to first beat
 ================= ==============================================================
 
 The bench was first run against a behavioural stand-in built on the model
@@ -59,17 +62,17 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs and
-draws mutants of the RTL. With the ``overlap`` run added, both checks pass on
-the current RTL:
+draws mutants of the RTL. With the ``handover`` run added, both checks pass
+on the current RTL:
 
 =============================== ==================================
 Measure                         Result
 =============================== ==================================
 Lines                           1,389 of 1,391 (99.9%)
 Branches                        546 of 548 (99.6%)
-Mutants over all modules        29 of 30 caught
-Mutants in control logic        18 of 20 caught
-Simulation time, all ten runs   25 s
+Mutants over all modules        30 of 30 caught
+Mutants in control logic        19 of 20 caught
+Simulation time, all 11 runs    12 to 15 s
 =============================== ==================================
 
 The lines and branches left are the ``default`` arm of the reference fill's
@@ -91,26 +94,55 @@ output stalls do not move the fill against the reads, because a TU issues
 one group every cycle once it has started, but the run keeps them so that
 the order is also seen under back-pressure.
 
-The survivors are:
+The ``handover`` run catches ``index >= live_low[m]`` stuck at 1 in
+``ipr_ref_fill``, which changes no sample and only holds back fill writes to
+entries that the TU in flight no longer reads. Its nine pictures are 32
+samples wide and 64 high. Each closes with a 16x16 planar TU at (16, 48) and
+opens with a 32x32 of mode 10 to 17, which has no neighbours and so is
+filled while the planar TU is predicted. The 32x32's base is 33 entries
+ahead, so its first writes fall on index 0 and -1 to -12 of the planar
+file, the corner and p[-1][0] to p[-1][11]. The planar TU never reads the
+corner from the file, and it frees the side entries four at a time as its
+strips move down. The RTL writes them during the planar TU's last three
+strips, and the fill of the 32x32 ends one cycle before the planar TU has
+left the transpose. With the term stuck, these writes wait until the planar
+TU has issued its last group, and the 32x32 starts predicting 6 cycles
+later. With ``rec_ready`` held high and both input links always offered,
+the run requires every 32x32 to leave at most 109 cycles after the planar
+TU, first beat to first beat. The RTL gives 109 at all eight turns and the
+mutant gives 115, so the run fails with ``picture turn: ... leaves 115
+cycles after the planar TU closing the picture before, limit 109``. The
+limit is the RTL's own figure, so a change that makes the fill slower or
+the output later fails this run as well and has to set it anew.
+The sign-off draw holds this mutant twice, among all modules and in control
+logic, and the run catches both.
 
-* ``ipr_ref_fill``, ``index >= live_low[m]`` stuck at 1 (drawn twice). It
-  holds back writes to entries that the TU in flight no longer reads as
-  well, so it can only delay the next fill and never changes a sample. Every
-  run takes the same number of cycles with this mutant as without it, since
-  the delayed writes are done before the next TU may start predicting. The
-  bench does not judge timing, so no run can catch it.
-* ``ipr_tu_sequencer``, ``store_right`` stuck at 1. Every write-back beat
-  writes its last position into the neighbour store, and the last beat of
-  the row then overwrites it. A TU reads row r of the store as available only
-  when that sample lies in the TU just to its left, which the sequencer lets
-  complete before the read. A TU that wrote row r after that one and before
-  the reader would have to lie at or right of the reader's left edge and
-  ahead of it in decoding order, which z-order inside a CTU and raster order
-  of CTUs rule out. This also holds for the row 64 lines away, which shares
-  the store row, for widths of one CTU or less, and after a reset. So the
-  extra writes come only from TUs that the correct write follows. All runs,
-  with widths from 8 to 3840, pass with this mutant in the same number of
-  cycles.
+In the other runs the writes that this mutant holds back are done before
+the TU in flight has left the transpose. We compared the cycle of every
+transfer on the three links, unmutated RTL against the mutant, and found
+them the same in all of those runs. The picture turn shows the mutant
+because the 32x32 has a long fill and the planar 16x16 leaves the transpose
+soon after its last group.
+
+The survivor is ``ipr_tu_sequencer``, ``store_right`` stuck at 1. Every
+write-back beat writes its last position into the neighbour store, and the
+last beat of the row then overwrites it. A TU reads row r of the store as
+available only when that sample lies in the TU just to its left, which the
+sequencer lets complete before the read. A TU that wrote row r after that
+one and before the reader would have to lie at or right of the reader's
+left edge and ahead of it in decoding order, which z-order inside a CTU and
+raster order of CTUs rule out. This also holds for the row 64 lines away,
+which shares the store row, for widths of one CTU or less, and after a
+reset. So the extra writes come only from TUs that the correct write
+follows, and a wrong value can only be read at a position that is marked
+unavailable and is substituted. The store write has no handshake, so the
+mutant cannot move a transfer either. All runs, with widths from 8 to 3840,
+pass with this mutant, and the cycle of every transfer on the three links
+is the same as with the unmutated RTL. The same holds for further random
+streams of other seeds, for CTUs whose first and last TUs have random sizes
+and modes, and for picture turns of random sizes and modes. By the argument
+above no legal stream can show this mutant at the ports, so it stays on the
+list of open items.
 
 Own checks
 ----------

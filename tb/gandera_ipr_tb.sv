@@ -1236,6 +1236,49 @@ module automatic gandera_ipr_tb;
     end
   endfunction
 
+  // Picture turns
+  // Every picture closes with a 16x16 planar TU at (16, 48) and opens with a 32x32 of mode 10 to 17.
+  // The 32x32 has no neighbours and is filled under the planar TU, and its first writes go to the
+  // corner and the left entries that the planar TU's earlier strips have finished with. With the
+  // output free the 32x32 leaves 109 cycles after the planar TU, first beat to first beat. Holding
+  // those writes back until the planar TU has read its last group makes it 6 cycles later.
+  localparam int HANDOVER_CYCLES = 109;
+
+  function void build_handover();
+    stream.set_picture_id(11);
+    for (int p = 0; p < 9; p++) begin
+      int mode;
+      stream.knobs = default_knobs();
+      stream.begin_picture(make_cfg(32, p % 2 == 1, 0, 0), 64);
+      mode = 10 + (p + 7) % 8;
+      directed_tu(0, 0, 32, mode, mode);
+      directed_tu(0, 32, 16, stream.rng.range(0, 34), stream.rng.range(0, 34));
+      directed_tu(16, 32, 16, stream.rng.range(0, 34), stream.rng.range(0, 34));
+      directed_tu(0, 48, 16, stream.rng.range(0, 34), stream.rng.range(0, 34));
+      directed_tu(16, 48, 16, 0, 0);
+    end
+  endfunction
+
+  function void check_handover();
+    int turns;
+    turns = 0;
+    foreach (tu_done[i]) begin
+      longint interval;
+      if (i == 0 || !tu_done[i].command[22] || tu_done[i].size != 32 || tu_done[i - 1].size != 16 ||
+          tu_done[i - 1].command[59:54] != 6'd0)
+        continue;
+      interval = tu_done[i].first_cycle - tu_done[i - 1].first_cycle;
+      $display("picture turn %0d: command %s leaves %0d cycles after %s", turns, hex64(tu_done[i].command), interval,
+               hex64(tu_done[i - 1].command));
+      if (tu_done[i].first_cycle < 0 || interval > HANDOVER_CYCLES)
+        fail($sformatf("picture turn: command %s leaves %0d cycles after the planar TU closing the picture before, limit %0d",
+                       hex64(tu_done[i].command), interval, HANDOVER_CYCLES));
+      turns++;
+    end
+    if (turns != 8)
+      fail($sformatf("picture turn: %0d seen where 8 are built", turns));
+  endfunction
+
   // Stalls
   function void build_stall();
     build_random(8000, 10);
@@ -1347,6 +1390,7 @@ module automatic gandera_ipr_tb;
         burst_pct = 1;
         burst_length = 20;
       end
+      "handover": build_handover();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1408,6 +1452,8 @@ module automatic gandera_ipr_tb;
                restarts[0], restarts[1], restarts[2], starts_without_config);
     if (test_name == "workload")
       print_figures();
+    if (test_name == "handover")
+      check_handover();
     if (errors == 0)
       $display("BENCH PASS");
     else
