@@ -11,9 +11,8 @@
 # route-3's drt1 went on into a second round. With 0 the ORFS asap7 gcd
 # design ran round 0 alone and wrote its database (63 markers), and
 # drt_continue.tcl then took that database to 0 markers.
-# On the present machine round 0 reached 60% in 11 minutes on 12 threads,
-# against 64 to 81 minutes for the whole round before, so the flow's own
-# step now runs every round up to 20 (route.mk's end iteration) in one
-# session, and the continuation (DRT_CONTINUE=1) is needed only where a
-# run is cut short.
-DRT_FIRST_ITERATIONS = 20
+# On 12 threads the whole route does not fit in this machine's 47 GB: a
+# run of every round (cts-6) finished round 0 in 25 minutes with 35,765
+# markers and a peak of 45.9 GB, and was killed for memory 10 minutes into
+# round 1 at 49.0 GB. So the flow's step stops after round 0 again.
+DRT_FIRST_ITERATIONS = 0
