@@ -91,18 +91,24 @@ route: drt1
 	  $(ROUTE_STEP) && \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb)
 
-# Repair on the routed database (flow/eco.tcl), then fill. ECO=0 takes the
-# routed database as it is. The repair's own detailed route starts from
-# routed wires as the continuation does, so it is off by default as well.
+# Repair on the routed database, then fill. ECO=0 (the default) takes the
+# routed database as it is. ECO=swap makes cells SLVT where setup or slew is
+# short (flow/eco_swap.tcl) and needs no new routing; on final-4 it met setup,
+# but sign-off found 24 database shapes missing from that run's GDS, which is
+# not understood, so it is not the default. ECO=1 runs the full repair
+# (flow/eco.tcl), whose own detailed route starts from routed wires as the
+# continuation does.
 ECO ?= 0
 ifeq ($(ECO),1)
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+else ifeq ($(ECO),swap)
+ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap
 else
 ECO_STEP = cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
 endif
 
 eco: route
-	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
+	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_swap.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
 	  $(ECO_STEP) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco

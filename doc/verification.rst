@@ -173,7 +173,13 @@ by one code value in plane 1. The equivalence check found the cause: 15
 after the tree stage's scan restitch, which the scan shift does not see,
 because the chain itself stays whole. With the restitch fixed, final-2
 passes the equivalence check and every gate-level bench run on the final
-netlist (``runs/final-2.rst``). Against the RTL, 1,182 registers are
-reported different on final-2; they lie next to 34 RTL registers
-(``u_predictor.angle``) that synthesis merged and that have no partner in
-the netlist, and have not been read yet.
+netlist (``runs/final-2.rst``), and so does final-3. Against the RTL,
+1,182 registers are reported different on final-3, and 1,178 on the
+floorplan netlist of the same synthesis, so the figure comes from
+synthesis and not from the layout. 258 of them are proved different: 90
+bits of ``u_residual_path.rsd_data`` and the ``stage1_carry`` registers of
+lanes 1 to 3 in each plane, next to 12 constant carry bits that synthesis
+dropped. The other 920 are unmatched registers of ``u_predictor``, next to
+34 RTL registers (``u_predictor.angle``) that synthesis merged. Outputs,
+clocks, resets and macro inputs are proved equal. The cause has not been
+found.

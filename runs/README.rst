@@ -78,6 +78,25 @@ grt-5      07f87ea  global route    +2.5      0         +5.1 ps   0             
                     cts-5           repair;   repair)   HB
                                     -31.3               buffers
                                     before)
+cts-6      db5fd18  clock tree with +49.1     not read  -35.8 ps  not run        not run  not       290.0 x 193.3 um
+                    scan chain      (flow)              (flow),                           counted
+                    ends on port                        199 hold
+                    buffers                             buffers
+grt-6      7d53038  global route    +4.8      0         +5.0 ps   0              not run  not       290.0 x 193.3 um
+                    and repair with (after    (after    after 212                         counted
+                    margins         repair;   repair)   HB
+                                    -67.9               buffers
+                                    before)
+final-3    7d53038, detailed route  -5.8      -0.0058   +4.3 ps   0              20,302   138,189   290.0 x 193.3 um,
+           7ce9d66  round 0, GDS,   (sign-off (sign-off (worst                   router;            52.8%
+                    full sign-off   at SS)    at SS)    corner,                  763 DRC,
+                    run                                 sign-off)                1,420
+                                                                                 LVS
+                                                                                 shorts
+final-4    7ce9d66  final-3 with    passes    0         passes    0              GDS       138,189   290.0 x 193.3 um
+                    the SLVT swap   (sign-off)          (sign-off)               misses 24
+                    ECO, full                                                    shapes
+                    sign-off run
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -112,3 +131,7 @@ Records:
   the port registers' taps, and the scan chain ends
 * ``cts-5.rst``: the tree stage with the leaves fixed and the port taps
   after the register branch trim
+* ``cts-6.rst``: the tree stage with the scan chain ends on port buffers,
+  and global routing with repair margins
+* ``final-3.rst``: the routed database on cts-6 and its whole sign-off run
+  (hold passes), and final-4 with the SLVT swap ECO

@@ -1,12 +1,13 @@
 cts-6: scan chain ends on port buffers, and grt-6 with margins
 ==============================================================
 
-Commit db5fd18 for the tree stage (RTL of e7e2bf5), from an empty build:
+Commit db5fd18 for the tree stage and 7d53038 for global routing (RTL of
+e7e2bf5), from an empty build:
 ``make final NUM_CORES=12`` ran synthesis (310 s), floorplan (127 s),
 placement (1,563 s) and the tree stage (1,300 s), then global routing
-(grt-6, 1,866 s) with the repair margins of this commit's parent change to
+(grt-6, 1,866 s) with the repair margins that 7d53038 put in
 ``flow/route.mk`` and ``flow/post_global_route.tcl``. The stage times are
-about half of the earlier runs' on this machine. The tree stage gave the
+about half of the earlier runs' on the present machine. The tree stage gave the
 same tree, port taps and leaves as cts-5, so the difference is
 ``flow/chain_ends.tcl`` alone.
 
