@@ -95,8 +95,8 @@ final-3    7d53038, detailed route  -5.8      -0.0058   +4.3 ps   0             
                                                                                  shorts
 final-4    7ce9d66  final-3 with    passes    0         passes    0              GDS       138,189   290.0 x 193.3 um
                     the SLVT swap   (sign-off)          (sign-off)               misses 24
-                    ECO, full                                                    shapes
-                    sign-off run
+                    ECO, sign-off                                                shapes
+                    but routing
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:

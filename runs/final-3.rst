@@ -85,18 +85,20 @@ What changed against final-2
 Sign-off of final-4
 -------------------
 
-The same command on final-4 (about 30 minutes) ended SIGNOFF FAIL. Setup
-and hold pass at every corner, so the slack check failed only on its
-pending row from final-3, and the slew misses at SS are gone; at FF 17
-pins stay over (worst 326.2 ps, the same BUFx10 loads). But the GDS check
-inside both lvs and drc found 24 wires, vias or pins of the database
-missing from the GDS, all on M2 at LVT SDFHx1 flops that the ECO did not
-touch (for example ``g_plane[0].g_lane[2].u_pred_lane/d_q[2]`` at
-63.834, 6.525 um), and DRC read 469 M2 and 2,667 M3 corner-spacing
-markers against 6 and 6 on final-3. The cause was not traced. Since the
-default flow must give a sound GDS, ``ECO=0`` stays the default and the
-swap ECO is opt-in (``ECO=swap``); the figures of the README come from
-final-3, and ``runs/signoff.csv`` holds final-3's record.
+The same command on final-4 was stopped after 54 minutes, with every check
+but routing judged (the router check on the same routing as final-3 was
+still going through its tiles), so it has no verdict. Setup and hold pass at
+every corner, so the slack check failed only on its pending row from
+final-3, and the slew misses at SS are gone; at FF 17 pins stay over (worst
+326.2 ps, the same BUFx10 loads). But the GDS check inside both lvs and drc
+found 24 wires, vias or pins of the database missing from the GDS, all on M2
+at LVT SDFHx1 flops that the ECO did not touch (for example
+``g_plane[0].g_lane[2].u_pred_lane/d_q[2]`` at 63.834, 6.525 um), and DRC
+read 469 M2 and 2,667 M3 corner-spacing markers against 6 and 6 on final-3.
+The cause was not traced. Since the default flow must give a sound GDS,
+``ECO=0`` stays the default and the swap ECO is opt-in (``ECO=swap``); the
+figures of the README come from final-3, and ``runs/signoff.csv`` holds
+final-3's record.
 
 ============ ===============================================================
 Check        final-4 (final-3)
