@@ -47,7 +47,10 @@ path, so that prediction and residual processing run independently.
 
 The TU sequencer masks the availability bits by the picture width, waits
 until every TU in flight whose samples the next TU reads has been written
-back, and then hands the descriptor to the prediction unit. The prediction
+back, and then hands the descriptor to the prediction unit. Only the
+available units and the available corner count as read, so a TU whose
+units over the TU before are marked unavailable is filled while that TU is
+still predicted. The prediction
 unit asks the sequencer for the raw neighbour samples, fills the three
 reference files, and streams predicted beats in raster order, all three
 planes of a position in one beat. The residual path streams residual beats
@@ -92,9 +95,8 @@ Writing it when it is read is too early. At width 200, TU (192,56) of size 8,
 the last of the row above, is still in flight when TU (0,64) reads sample
 (3,63) into entry 1, and its corner for cell (49,15) lands in entry
 34 = 1 mod 32 afterwards. Only one such sample is held at a time, so a
-top-of-row TU also waits for an earlier top-of-row TU still in flight, which
-costs a wait only at the first TU of a picture that follows a partial CTU
-row.
+top-of-row TU is handed over only once the top-of-row TU before it has
+written its first beat.
 
 Apart from that case, this works because decoded cells form a staircase: in z-order inside a CTU,
 and in raster order of CTUs, every cell up and to the left of a decoded cell

@@ -1,7 +1,7 @@
 // TU sequencer: hands TUs to prediction in command order once their neighbours are in the stores.
 // A TU from the decoder is checked against a table of the TUs in flight in the
-// cycle after it arrives, and it waits until every TU whose square meets its
-// reference region has been written back. Write-back beats are counted against
+// cycle after it arrives, and it waits until every TU that holds an available
+// unit or the available corner of its reference region has been written back. Write-back beats are counted against
 // the oldest TU in flight and go into the stores one cycle later. Neighbour
 // reads for the last TU handed over are answered two cycles after acceptance.
 module ipr_tu_sequencer
@@ -51,7 +51,6 @@ module ipr_tu_sequencer
   logic [9:0]       entry_x [DEPTH];
   logic [9:0]       entry_y [DEPTH];
   logic [1:0]       entry_size [DEPTH];
-  logic [DEPTH-1:0] entry_top;
   logic [DEPTH-1:0] entry_clk;
   logic [2:0]       head;
   logic [2:0]       tail;
@@ -64,6 +63,7 @@ module ipr_tu_sequencer
   logic [DEPTH-1:0] hazard_next;
   logic             hazard_clk;
   logic             blocked;
+  logic             corner_owed;
 
   // Last TU handed over
   logic           last_clk;
@@ -174,40 +174,85 @@ module ipr_tu_sequencer
 
   // Overlap with TUs in flight
   // The candidate reads row y0-1 from x0-1 to x0+2N-1 and column x0-1 from
-  // y0-1 to y0+2N-1. A candidate at the top of a CTU row also waits for an
-  // earlier one still in flight, so that one top corner at most is pending.
+  // y0-1 to y0+2N-1, but only its available units and corner count. Units
+  // are counted in 4-sample cells, one cell a unit for N = 4 and two above.
+  function automatic logic [7:0] unit_span(input logic signed [11:0] first, input logic signed [11:0] last,
+                                           input logic single);
+    logic [3:0] low;
+    logic [3:0] high;
+    logic [2:0] unit_low;
+    logic [2:0] unit_high;
+    logic       outside;
+    low = (first < 0) ? 4'd0 : first[3:0];
+    high = (last > 12'sd15) ? 4'd15 : last[3:0];
+    outside = (last < 0) || (first > 12'sd15);
+    if (single) begin
+      unit_low = {2'd0, low != 4'd0};
+      unit_high = {2'd0, high != 4'd0};
+      outside = outside || (low > 4'd1);
+    end else begin
+      unit_low = low[3:1];
+      unit_high = high[3:1];
+    end
+    return outside ? 8'd0 : (8'hff << unit_low) & (8'hff >> (3'd7 - unit_high));
+  endfunction
+
   always_comb begin
     logic [10:0] x;
     logic [10:0] y;
     logic [10:0] n;
-    logic        top;
+    logic [2:0]  count;
+    logic        single;
+    logic [7:0]  above_units;
+    logic [7:0]  left_units;
+    logic [16:0] avail;
 
     x = 11'(candidate_desc.x);
     y = 11'(candidate_desc.y);
     n = 11'd1 << candidate_desc.size;
-    top = candidate_desc.y[3:0] == 4'd0;
+    avail = candidate_desc.avail;
+    single = candidate_desc.size == 2'd0;
+    count = single ? 3'd1 : 3'(n >> 1);
+
+    for (int k = 0; k < 8; k++) begin
+      above_units[k] = 1'b0;
+      left_units[k] = 1'b0;
+      if (3'(k) < count) begin
+        above_units[k] = avail[8 + k];
+        left_units[k] = avail[4 + k];
+      end else if (4'(k) < {count, 1'b0}) begin
+        above_units[k] = avail[12 + k - int'(count)];
+        left_units[k] = avail[k - int'(count)];
+      end
+    end
 
     for (int j = 0; j < DEPTH; j++) begin
-      logic [10:0] entry_left;
-      logic [10:0] entry_upper;
-      logic [10:0] entry_n;
-      logic        row_hit;
-      logic        column_hit;
+      logic [10:0]        entry_left;
+      logic [10:0]        entry_upper;
+      logic [10:0]        entry_n;
+      logic               in_row;
+      logic               in_column;
+      logic signed [11:0] row_first;
+      logic signed [11:0] column_first;
+      logic               row_hit;
+      logic               column_hit;
+      logic               corner_hit;
 
       entry_left = 11'(entry_x[j]);
       entry_upper = 11'(entry_y[j]);
       entry_n = 11'd1 << entry_size[j];
 
-      row_hit = (entry_upper < y)
-                && (y <= entry_upper + entry_n)
-                && (entry_left < x + (n << 1))
-                && (x <= entry_left + entry_n);
-      column_hit = (entry_left < x)
-                   && (x <= entry_left + entry_n)
-                   && (entry_upper < y + (n << 1))
-                   && (y <= entry_upper + entry_n);
+      // The entry holds row y0-1, or column x0-1
+      in_row = (entry_upper < y) && (y <= entry_upper + entry_n);
+      in_column = (entry_left < x) && (x <= entry_left + entry_n);
 
-      hazard_next[j] = row_hit || column_hit || (top && entry_top[j]);
+      row_first = signed'({1'b0, entry_left}) - signed'({1'b0, x});
+      column_first = signed'({1'b0, entry_upper}) - signed'({1'b0, y});
+      row_hit = in_row && ((above_units & unit_span(row_first, row_first + 12'(entry_n) - 12'sd1, single)) != '0);
+      column_hit = in_column && ((left_units & unit_span(column_first, column_first + 12'(entry_n) - 12'sd1, single)) != '0);
+      corner_hit = avail[16] && in_row && in_column;
+
+      hazard_next[j] = row_hit || column_hit || corner_hit;
     end
   end
 
@@ -222,7 +267,9 @@ module ipr_tu_sequencer
     hazard <= hazard_next;
   end
 
-  assign blocked = |(hazard & entry_valid);
+  // One top corner at most is pending, so a candidate at the top of a CTU row
+  // waits until the top-row TU before it has written its corner.
+  assign blocked = |(hazard & entry_valid) || ((candidate_desc.y[3:0] == 4'd0) && corner_owed);
   assign table_full = &entry_valid;
   assign fill_valid = candidate_valid && candidate_checked && !blocked && !table_full;
   assign fill_desc = candidate_desc;
@@ -232,7 +279,6 @@ module ipr_tu_sequencer
     logic [9:0] x;
     logic [9:0] y;
     logic [1:0] size;
-    logic       top;
 
     ipr_clock_gate u_gate (
       .clk         (clk),
@@ -245,13 +291,11 @@ module ipr_tu_sequencer
       x <= candidate_desc.x;
       y <= candidate_desc.y;
       size <= candidate_desc.size;
-      top <= candidate_desc.y[3:0] == 4'd0;
     end
 
     assign entry_x[j] = x;
     assign entry_y[j] = y;
     assign entry_size[j] = size;
-    assign entry_top[j] = top;
   end
 
   assign table_enable = fill_take || pop || !rst_n;
@@ -452,6 +496,17 @@ module ipr_tu_sequencer
       pending_valid <= 1'b1;
     end else if (commit) begin
       pending_valid <= 1'b0;
+    end
+  end
+
+  // A top-row TU owes its corner from hand-over to its first write-back beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_owed <= 1'b0;
+    end else if (fill_take && (candidate_desc.y[3:0] == 4'd0)) begin
+      corner_owed <= 1'b1;
+    end else if (commit) begin
+      corner_owed <= 1'b0;
     end
   end
 
