@@ -5,6 +5,8 @@
 // position stage and an address stage, reads five consecutive entries a plane into the lane input
 // registers, and reaches the gather sets five cycles after it is issued. The next TU's fill starts as
 // soon as this one starts predicting, and its writes wait only for entries that this TU still reads.
+// The next TU issues its first group in the cycle after this one's last, so the mode decode travels
+// with the groups through the address stage and the extra samples are taken two cycles late.
 module ipr_predictor (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -60,6 +62,11 @@ module ipr_predictor (
   logic       fill_busy;
   logic       filled;
   logic       computing;
+  logic       issue;
+  logic       issue_hold;
+  logic       last_issue;
+  logic       extras_wait;
+  logic       extras_load;
   logic       fill_start;
   logic       fill_done;
   logic       compute_start;
@@ -67,19 +74,18 @@ module ipr_predictor (
   logic [7:0] group_last;
   logic [6:0] fill_base;
   logic [6:0] compute_base;
-  logic [6:0] base_step;
-  logic [7:0] base_sum;
-  logic       transpose_idle;
-  logic       transpose_start;
+  logic       transpose_accept;
 
   // Pipeline valids: positions, addresses, lane inputs, partial sums, lane results
   logic [4:0] stage_valid;
 
-  assign fill_ready = !fill_busy && !filled;
+  // The next fill waits a cycle after a TU starts predicting, so that its size and DC sum stay in place
+  // until the extra samples are taken
+  assign fill_ready = !fill_busy && !filled && !extras_wait;
   assign fill_start = fill_valid && fill_ready;
-  assign compute_start = (filled || fill_done) && !computing && transpose_idle;
-  assign base_step = 7'({6'd4 << fill_tu.size, 1'b1});
-  assign base_sum = 8'(fill_base) + 8'(base_step);
+  assign issue = computing && !issue_hold;
+  assign last_issue = issue && (group == group_last);
+  assign compute_start = (filled || fill_done) && (!computing || last_issue) && transpose_accept;
 
   always_comb begin
     case (tu.size)
@@ -97,10 +103,11 @@ module ipr_predictor (
       filled <= 1'b0;
       computing <= 1'b0;
       group <= '0;
-      fill_base <= '0;
-      transpose_start <= 1'b0;
+      extras_wait <= 1'b0;
+      extras_load <= 1'b0;
     end else begin
-      transpose_start <= compute_start;
+      extras_wait <= compute_start;
+      extras_load <= extras_wait;
       if (fill_start) begin
         fill_busy <= 1'b1;
       end
@@ -112,8 +119,7 @@ module ipr_predictor (
         filled <= 1'b0;
         computing <= 1'b1;
         group <= '0;
-        fill_base <= (base_sum >= 8'd65) ? 7'(base_sum - 8'd65) : base_sum[6:0];
-      end else if (computing) begin
+      end else if (issue) begin
         group <= group + 8'd1;
         if (group == group_last) begin
           computing <= 1'b0;
@@ -155,13 +161,13 @@ module ipr_predictor (
 
   ipr_clock_gate u_desc_gate (
     .clk         (clk),
-    .enable      (fill_start | compute_start),
+    .enable      (fill_start | compute_start | extras_load),
     .test_enable (scan_en),
     .gated_clk   (desc_clk)
   );
 
   always_ff @(posedge desc_clk) begin
-    if (compute_start) begin
+    if (extras_load) begin
       extra_main <= fill_extra_main;
       extra_side <= fill_extra_side;
       dc_value <= fill_dc_value;
@@ -203,7 +209,6 @@ module ipr_predictor (
     .scan_en        (scan_en),
     .start          (fill_start),
     .reading        (computing | stage_valid[0]),
-    .read_base      (compute_base),
     .read_positive  (positive_array),
     .live_low       (live_low),
     .live_high      (live_high),
@@ -286,7 +291,7 @@ module ipr_predictor (
 
   ipr_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (computing),
+    .enable      (issue),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
@@ -299,10 +304,26 @@ module ipr_predictor (
   );
 
   logic [4:0] window_row;
+  logic [1:0] address_planar;
+  logic [1:0] address_dc;
+  logic [1:0] address_flat_angle;
+  logic [1:0] address_size;
+  logic       address_boundary_off;
+  logic [5:0] address_size_n;
+  logic       address_filters_on;
 
+  // Mode decode of the group in the address stage
   always_ff @(posedge position_clk) begin
     window_row <= strip_row;
+    address_planar <= planar;
+    address_dc <= dc;
+    address_flat_angle <= flat_angle;
+    address_size <= tu.size;
+    address_boundary_off <= tu.boundary_off;
   end
+
+  assign address_size_n = 6'd4 << address_size;
+  assign address_filters_on = (address_size != 2'd3) && !address_boundary_off;
 
   for (genvar m = 0; m < 2; m++) begin : g_context
     logic [4:0]         across_next;
@@ -358,7 +379,7 @@ module ipr_predictor (
       for (int k = 0; k < PORTS; k++) begin
         logic signed [9:0] wrapped;
         wrapped = main_base + 10'(offset) + 10'(k);
-        if ((k == PORTS - 1) && (planar[m] || dc[m] || flat_angle[m])) begin
+        if ((k == PORTS - 1) && (address_planar[m] || address_dc[m] || address_flat_angle[m])) begin
           wrapped = side_base;
         end
         if (wrapped < 0) begin
@@ -385,20 +406,20 @@ module ipr_predictor (
         subtract_next[i] = 1'b0;
         rounding_next[i] = 6'd16;
         shift_next[i] = 3'd5;
-        if (planar[m]) begin
+        if (address_planar[m]) begin
           select_a_next[i] = A_SIDE_PORT;
           select_b_next[i] = 1'b1;
-          weight_a_next[i] = size_n - 6'd1 - x;
+          weight_a_next[i] = address_size_n - 6'd1 - x;
           weight_b_next[i] = x + 6'd1;
-          weight_c_next[i] = size_n - 6'd1 - y;
+          weight_c_next[i] = address_size_n - 6'd1 - y;
           weight_d_next[i] = y + 6'd1;
-          rounding_next[i] = size_n;
-          shift_next[i] = 3'(tu.size) + 3'd3;
-        end else if (dc[m]) begin
+          rounding_next[i] = address_size_n;
+          shift_next[i] = 3'(address_size) + 3'd3;
+        end else if (address_dc[m]) begin
           select_a_next[i] = A_DC;
           weight_a_next[i] = 6'd32;
           weight_b_next[i] = 6'd0;
-          if ((m == 0) && filters_on && ((x == 6'd0) || (y == 6'd0))) begin
+          if ((m == 0) && address_filters_on && ((x == 6'd0) || (y == 6'd0))) begin
             weight_a_next[i] = 6'd3;
             rounding_next[i] = 6'd2;
             shift_next[i] = 3'd2;
@@ -413,7 +434,7 @@ module ipr_predictor (
               weight_a_next[i] = 6'd2;
             end
           end
-        end else if ((m == 0) && flat_angle[m] && filters_on && (x == 6'd0)) begin
+        end else if ((m == 0) && address_flat_angle[m] && address_filters_on && (x == 6'd0)) begin
           // Edge filter: p[0][-1] + ((p[-1][y] - p[-1][-1]) >> 1), mirrored for mode 10
           select_a_next[i] = A_EXTRA;
           select_c_next[i] = 1'b1;
@@ -461,14 +482,14 @@ module ipr_predictor (
         end
       end else if (flat_angle[m]) begin
         low_next = horizontal[m] ? strip_top + 8'sd1 : 8'sd1;
-        high_next = 8'(size_n) + 8'sd1;
+        high_next = 8'(size_n);
         side_live_next = (m == 0) && filters_on && (!horizontal[m] || (window_row == 5'd0));
         if (horizontal[m]) begin
           side_next = -8'sd1;
         end
       end else if (angle[m] > 7'sd0) begin
         low_next = horizontal[m] ? strip_top + 8'sd1 : strip_offset + 8'sd1;
-        high_next = 8'sd127;
+        high_next = 8'(size_n) + tail_offset + 8'sd1;
       end else if (horizontal[m]) begin
         low_next = strip_top + tail_offset + 8'sd1;
         high_next = 8'sd127;
@@ -517,7 +538,7 @@ module ipr_predictor (
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:0], computing};
+      stage_valid <= {stage_valid[3:0], issue};
     end
   end
 
@@ -586,10 +607,12 @@ module ipr_predictor (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .start        (transpose_start),
-    .size         (tu.size),
-    .horizontal   ({horizontal[1], horizontal[1], horizontal[0]}),
-    .idle         (transpose_idle),
+    .start        (compute_start),
+    .size         (fill_tu.size),
+    .horizontal   ({start_horizontal[1], start_horizontal[1], start_horizontal[0]}),
+    .accept       (transpose_accept),
+    .issue_strip  (strip_row[4:2]),
+    .issue_hold   (issue_hold),
     .sample_valid (stage_valid[4]),
     .sample_data  (lane_result),
     .pred_valid   (pred_valid),

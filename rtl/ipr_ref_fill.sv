@@ -4,7 +4,9 @@
 // above chunks) into two chunk slots, and each chunk is walked two samples a cycle through
 // substitution, the [1 2 1] or strong filter and the mapping onto main-array entries, projection
 // included. When the first sample is unavailable, or strong smoothing may apply, a first pass over the
-// chunks finds the substitution seed and the five flatness samples. Mapped writes wait in a two-entry
+// chunks finds the substitution seed and the five flatness samples. When both arrays fit in the file
+// together, each is placed just above the highest entry that the TU before reads, so that its writes
+// never wait. Mapped writes wait in a two-entry
 // queue until the TU being predicted no longer reads their entries, and the stream steps on a
 // registered enable taken from the queue occupancy, so a stall costs a bubble but no deep path.
 module ipr_ref_fill (
@@ -14,7 +16,6 @@ module ipr_ref_fill (
 
   input  logic                     start,
   input  logic                     reading,
-  input  logic [6:0]               read_base,
   input  logic [1:0]               read_positive,
   input  logic [1:0][7:0]          live_low,
   input  logic [1:0][7:0]          live_high,
@@ -26,7 +27,7 @@ module ipr_ref_fill (
   input  logic [16:0]              avail,
   input  logic                     strong_smoothing,
   input  logic                     boundary_off,
-  input  logic [6:0]               base,
+  output logic [6:0]               base,
   output logic                     done,
 
   output logic                     nb_req_valid,
@@ -142,7 +143,17 @@ module ipr_ref_fill (
   logic [7:0][1:0]  decode_unit_available;
   logic [15:0]      decode_unit_flat;
   logic             decode_scan_needed;
-  logic signed [8:0] delta_raw;
+  logic [1:0][5:0]  decode_depth;
+  logic [5:0]       array_depth;
+  logic [6:0]       array_high;
+  logic [6:0]       array_extent;
+  logic [1:0]       array_size;
+  logic [6:0]       decode_high;
+  logic [7:0]       decode_extent;
+  logic             array_fits;
+  logic [7:0]       placement_sum;
+  logic [6:0]       placement;
+  logic [7:0]       base_sum;
 
   assign edge_filters = (size != 2'd3) && !boundary_off;
   assign unit_available_flat = unit_available;
@@ -219,8 +230,39 @@ module ipr_ref_fill (
   assign decode_scan_needed = (!decode_unit_available[0][1] && (avail != '0)) ||
                               (strong_smoothing && (size == 2'd3) && filter_enabled(mode_luma, size));
 
-  // Offset from an entry of this TU to the same entry of the TU being predicted
-  assign delta_raw = signed'({2'b00, base}) - signed'({2'b00, read_base});
+  // Placement. Entry 0 of this TU goes as many entries above the highest entry that the TU before
+  // reads as this TU reaches below 0, when the two arrays fit in the file together. Otherwise it goes
+  // 2N + 1 entries above the TU before, whose side and projected entries near the corner are freed
+  // first. The offset is also the distance from an entry of this TU to the same entry of the TU being
+  // predicted, which is the TU before whenever a fill writes, since the next fill starts only after
+  // it starts predicting.
+  for (genvar m = 0; m < 2; m++) begin : g_depth
+    assign decode_depth[m] = decode_side_needed[m] ? size_n :
+                             decode_negative[m] ? decode_projected[m] : 6'd0;
+  end
+
+  assign array_depth = (decode_depth[0] > decode_depth[1]) ? decode_depth[0] : decode_depth[1];
+  assign decode_high = (decode_main_needed[0] > decode_main_needed[1]) ? decode_main_needed[0] : decode_main_needed[1];
+  assign decode_extent = 8'(decode_high) + 8'(array_depth) + 8'd1;
+  assign array_fits = (8'(array_extent) + decode_extent) <= 8'd65;
+  assign placement_sum = array_fits ? 8'(array_high) + 8'(array_depth) + 8'd1 : {1'b0, 6'd4 << array_size, 1'b1};
+  assign placement = (placement_sum >= 8'd65) ? 7'(placement_sum - 8'd65) : placement_sum[6:0];
+  assign base_sum = 8'(base) + 8'(placement);
+
+  // The extent counts the entries that the TU reads, so the corner only with entries below it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+      array_high <= '0;
+      array_extent <= '0;
+      array_size <= '0;
+    end else if (state == DECODE) begin
+      base <= (base_sum >= 8'd65) ? 7'(base_sum - 8'd65) : base_sum[6:0];
+      array_high <= decode_high;
+      array_extent <= (array_depth == 6'd0) ? decode_high : 7'(decode_extent);
+      array_size <= size;
+    end
+  end
 
   logic decode_clk;
 
@@ -245,7 +287,7 @@ module ipr_ref_fill (
     main_needed <= decode_main_needed;
     side_needed <= decode_side_needed;
     stream_end <= (decode_needed_end[0] > decode_needed_end[1]) ? decode_needed_end[0] : decode_needed_end[1];
-    read_delta <= 7'((delta_raw < 0) ? delta_raw + 9'sd65 : delta_raw);
+    read_delta <= placement;
     bilinear_allowed <= strong_smoothing && (size == 2'd3) && filter_enabled(mode_luma, size);
     unit_available <= decode_unit_available;
     corner_available <= avail[16];
