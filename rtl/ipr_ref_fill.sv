@@ -303,9 +303,14 @@ module ipr_ref_fill (
   logic            chunk_last;
   logic [1:0]      slot_reserved;
   logic [1:0]      slot_loaded;
+  logic            slots_kept;
+  logic            slot_loading;
   logic            response;
   logic            drained;
 
+  // With one chunk a segment, both chunks stay in their slots from the first pass to the walk
+  assign slots_kept = (chunks == 3'd1);
+  assign slot_loading = (state == STREAM) || ((state == SCAN) && slots_kept);
   assign chunk_ready = tail || slot_loaded[stream_sequence[0]];
   assign chunk_last = (chunk_step == (size_four ? 3'd3 : 3'd7));
   assign request_fire = nb_req_valid && nb_req_ready;
@@ -362,7 +367,9 @@ module ipr_ref_fill (
         end
         DECIDE: begin
           state <= STREAM;
-          request_count <= '0;
+          if (!slots_kept) begin
+            request_count <= '0;
+          end
         end
         STREAM: begin
           if (stream_step && (stream_position >= stream_end)) begin
@@ -403,14 +410,14 @@ module ipr_ref_fill (
       slot_loaded <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (((state == IDLE) && start) || (state == DECIDE)) begin
+        if (((state == IDLE) && start) || ((state == DECIDE) && !slots_kept)) begin
           slot_reserved[k] <= 1'b0;
           slot_loaded[k] <= 1'b0;
         end else begin
           if (((state == DECODE) || (state == STREAM)) && request_fire && (request_count[0] == 1'(k))) begin
             slot_reserved[k] <= 1'b1;
           end
-          if ((state == STREAM) && response && (tag_sequence[1][0] == 1'(k))) begin
+          if (slot_loading && response && (tag_sequence[1][0] == 1'(k))) begin
             slot_loaded[k] <= 1'b1;
           end
           if (stream_step && chunk_last && !tail && (stream_sequence[0] == 1'(k))) begin
@@ -434,7 +441,7 @@ module ipr_ref_fill (
 
     ipr_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((state == STREAM) && response && (tag_sequence[1][0] == 1'(k))),
+      .enable      (slot_loading && response && (tag_sequence[1][0] == 1'(k))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
