@@ -285,6 +285,13 @@ the second reads no sample of the first leave 256 cycles apart (first beat to
 first beat). A 4x4 TU that reads the edge of the 4x4 TU before it leaves at
 most 14 cycles after that TU's first beat.
 
+As built, two such 32x32 TUs leave 256 cycles apart when their reference
+arrays fit in the reference files together, for example two TUs of mode 10
+or 26, and up to 307 cycles apart in the bench workload when they do not.
+The beats of one TU leave on consecutive cycles. The dependent 4x4 TU leaves
+33 cycles after the one before. The specification document gives the
+causes under "Throughput as built".
+
 Where requests meet
 -------------------
 

@@ -191,11 +191,25 @@ smoothing, and projection of the other side for negative angles, writing
 two entries a cycle into each plane's reference file. Only two chunks are
 held at a time. A first pass reads the substitution seed when the first
 sample is unavailable, and the five flatness samples when strong smoothing
-can apply. An earlier version staged all 129 samples of each plane in a
-line of 3,096 flops and missed the clock by about 1 ns (runs place-1 and
-place-2). The fill of the next TU overlaps the prediction of
-the current one, and its writes wait only for entries that the current TU
-still has to read.
+can apply. A 4x4 or 8x8 TU has one chunk a segment, so both chunks of its
+first pass stay in the slots for the walk. An earlier version staged all
+129 samples of each plane in a line of 3,096 flops and missed the clock by
+about 1 ns (runs place-1 and place-2). The fill of the next TU overlaps the
+prediction of the current one, and its writes wait only for entries that
+the current TU still has to read.
+
+Each array is placed in the file relative to the array of the TU before.
+When the entries that the TU before reads and the entries that the new TU
+writes add up to at most 65, entry 0 of the new TU goes just far enough
+above the highest entry read by the TU before that its lowest entry lands
+on the first free one, and none of its writes waits. Two mode 10 TUs of
+32x32, for example, read entries 1 to 32 and write entries 0 to 32, so the
+second array starts at entry 33 of the first. Otherwise entry 0 goes 2N + 1
+entries above that of the TU before, where the side and projected entries
+next to the corner, which the TU before frees first, are written first. The
+live window that holds writes back ends at entry N for modes 10 and 26 and
+at N + ((N * angle) >> 5) + 1 for positive angles, the last entries read
+with a weight other than 0.
 
 Prediction issues one group of four positions a cycle on every plane (256
 cycles for a 32x32 TU). A group passes through four stages: read addresses,
@@ -203,9 +217,23 @@ read ports into the lane input registers, interpolation, and rounding with
 the boundary filters. Groups walk strips of four rows and blocks of eight
 columns, so every plane, whatever its class, fills a gather set of four rows
 by eight columns in eight cycles. The set is written to the plane's
-transpose bank as four row words, and strips are read back in raster order,
-so all three planes of a position leave in one beat. A 4x4 TU leaves
-straight from its gather set.
+transpose bank as four row words within the eight cycles that the other set
+takes to fill, and strips are read back in raster order, so all three
+planes of a position leave in one beat. A bank read that is ready goes
+ahead of a write unless the set would then not be written in time, so a
+32x32 TU leaves in 256 consecutive cycles. A 4x4 TU leaves straight from
+its gather set.
+
+The next TU issues its first group in the cycle after the last group of the
+TU before. Its mode decode follows the groups into the address stage, and
+its extra samples and DC value are taken two cycles after it starts, when
+the last group of the TU before has passed the lane inputs, so the fill
+after it starts a cycle later. The transpose path keeps gathering, bank
+reads and beats each on its own TU, with two TUs in it at most, and a 4x4 TU
+goes through it alone because it holds gather set 0 until it leaves. While
+the TU before still has bank words to read, a group waits at issue if its
+strip would end above the next word to be read, since its bank writes could
+otherwise overtake the reads when the output is held.
 
 Each read port has its own address. Ports 0 to 4 read five consecutive
 entries for angular modes. For planar, DC and the mode 10 and 26 edge
@@ -216,16 +244,48 @@ registers of the predictor, so the next fill can overwrite the file.
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
-The bench measures the intervals at the output. Two independent 32x32 TUs
-leave 409 cycles apart against the 256 of the specification, and a 4x4 TU
-that reads the edge of the one before leaves 36 cycles after it against 14.
-The dependent case goes through the stores and the neighbour read
-interface, which takes four cycles from the write-back of the last edge
-sample to the first neighbour data, and the fill then walks its chunks
-before the first write. Meeting 14 cycles needs a write-back port from
-reconstruction into the reference fill, as the plan describes, and meeting
-256 needs the next array placed in the entries that the current TU frees
-first. Both are open.
+The bench measures the intervals at the output with ``rec_ready`` high
+(``test=workload``).
+
+=========== ====================== ====================== ==========================================
+Commit      ``tu32_cycles``        ``tu4_dep_cycles``     Change
+=========== ====================== ====================== ==========================================
+a9ba843     409                    36                     before these changes
+b2086eb     330                    36                     sequencer counts available units only
+30481e5     307                    36                     back-to-back issue, overlapped transpose
+                                                          path, array placement
+35bf669     307                    33                     first-pass chunks kept for 4x4 and 8x8
+=========== ====================== ====================== ==========================================
+
+Before b2086eb the sequencer held an independent 32x32 until the TU before
+had written back its last beat, because it took the whole square of that
+TU as read even where the availability bits were clear, and two top-row
+TUs never overlapped. The 409 cycles were the 285 that the TU before took
+to leave (two empty cycles in every 16, from the bank writes), the 79 of
+the fill and the 45 from the start of prediction to the first beat.
+
+Now the next fill runs under the prediction of the TU before, and the next
+TU issues its first group right after the last group of that TU. Two 32x32
+TUs whose arrays fit in a reference file together, such as two of mode 10
+or 26, leave exactly 256 cycles apart, and about two in five of the
+independent pairs in the workload do. In the other pairs the new array
+needs entries that the TU before reads until its last strip, so the fill
+finishes 1 to 51 cycles after that TU's last group and the new TU starts
+that much later. The worst is a TU of mode 26 with chroma mode 4 followed
+by a TU of mode 10 with chroma mode 34, whose chroma array takes all 65
+entries.
+Meeting 256 for every pair needs prediction to start on a partly written
+array, with each group waiting for its entries, which is not built.
+
+The dependent 4x4 case still goes through the stores. The next TU is handed
+over in the cycle after the last write-back beat of the one before, its
+fill asks for both chunks and has them two cycles later, walks them and
+writes the file, and prediction takes 10 cycles from its start to the first
+beat. Of the 33 cycles, 4 are the beats of the TU before, 19 the hand-over
+and the fill, and 10 the prediction. Meeting 14 cycles needs the next TU
+filled before the one before leaves, with a write-back port from
+reconstruction into the reference fill for the edge, as the plan
+describes, and is open.
 
 Clocks, reset and test
 ----------------------

@@ -39,8 +39,8 @@ Figures are from the sign-off run on final-7 unless another run is named; final-
 | Equivalence, final to synthesized | every register | every register equal | final-7 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | final-7 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 caught | final-7 |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 409 | final-7 |
-| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 36 | final-7 |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 307 (256 where both arrays fit in a reference file) | bench, 30481e5 |
+| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33 | bench, 35bf669 |
 | Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 138,189 placed at the end without taps and fill (116,655 logic cells by sign-off's count) | final-7 |
 | Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 52.8% at the end (cells and macros) | final-5, floorplan check |
 | Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes on the final database | final-5, scan check |
