@@ -3,10 +3,10 @@
 // A TU is filled through ipr_ref_fill and then walked one group of four positions a cycle, in the
 // order ipr_transpose expects (strips of four rows, blocks of eight columns). Each group passes a
 // position stage and an address stage, reads five consecutive entries a plane into the lane input
-// registers, and reaches the gather sets five cycles after it is issued. The next TU's fill starts as
-// soon as this one starts predicting, and its writes wait only for entries that this TU still reads.
-// The next TU issues its first group in the cycle after this one's last, so the mode decode travels
-// with the groups through the address stage and the extra samples are taken two cycles late.
+// registers, and reaches the gather sets five cycles after it is issued. The next TU's fill starts a
+// cycle after this one starts predicting, and its writes wait only for entries that this TU still
+// reads. The next TU issues its first group in the cycle after this one's last, so the mode decode
+// travels with the groups through the address stage and the extra samples are taken two cycles late.
 module ipr_predictor (
   input  logic                 clk,
   input  logic                 rst_n,
