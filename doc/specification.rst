@@ -211,6 +211,15 @@ live window that holds writes back ends at entry N for modes 10 and 26 and
 at N + ((N * angle) >> 5) + 1 for positive angles, the last entries read
 with a weight other than 0.
 
+The placement is worked out from the registered mode constants in the three
+cycles after the fill decodes the TU: first the depth and the highest entry
+of the new array, then its offset from the array of the TU before, and last
+its base. The first write reaches the address stage five cycles after the
+decode at the earliest, so the base is in place a cycle ahead of it. Worked
+out in the decode cycle itself, the chain from the mode registers through
+the angle table to the base missed the clock by 294 ps after synthesis and
+floorplan at SS.
+
 Prediction issues one group of four positions a cycle on every plane (256
 cycles for a 32x32 TU). A group passes through four stages: read addresses,
 read ports into the lane input registers, interpolation, and rounding with
@@ -234,6 +243,13 @@ goes through it alone because it holds gather set 0 until it leaves. While
 the TU before still has bank words to read, a group waits at issue if its
 strip would end above the next word to be read, since its bank writes could
 otherwise overtake the reads when the output is held.
+
+The start of the next TU clears its slot in the transpose path and opens
+several clock gates in the same cycle, so it is kept short. The predictor
+holds two values for the group about to issue, a flag for the last group of
+the TU and the bank word at which the group's strip ends, and updates both
+as groups issue. The start then waits on registers and one 8-bit compare
+with the transpose path's read word, not on the group decode.
 
 Each read port has its own address. Ports 0 to 4 read five consecutive
 entries for angular modes. For planar, DC and the mode 10 and 26 edge

@@ -65,6 +65,8 @@ module ipr_predictor (
   logic       issue;
   logic       issue_hold;
   logic       last_issue;
+  logic       group_final;
+  logic [7:0] strip_end;
   logic       extras_wait;
   logic       extras_load;
   logic       fill_start;
@@ -84,7 +86,7 @@ module ipr_predictor (
   assign fill_ready = !fill_busy && !filled && !extras_wait;
   assign fill_start = fill_valid && fill_ready;
   assign issue = computing && !issue_hold;
-  assign last_issue = issue && (group == group_last);
+  assign last_issue = issue && group_final;
   assign compute_start = (filled || fill_done) && (!computing || last_issue) && transpose_accept;
 
   always_comb begin
@@ -96,13 +98,26 @@ module ipr_predictor (
     endcase
   end
 
-  // TU control: one TU filling, one predicting
+  // Word after the strip of a group in the transpose banks, (s + 1) * N/2 (16 for N = 4)
+  function automatic logic [7:0] strip_word_end(input logic [1:0] tu_size, input logic [7:0] tu_group);
+    case (tu_size)
+      2'd1: return {5'd0, tu_group[3], 2'd0} + 8'd4;
+      2'd2: return {3'd0, tu_group[5:4], 3'd0} + 8'd8;
+      2'd3: return {1'b0, tu_group[7:5], 4'd0} + 8'd16;
+      default: return 8'd16;
+    endcase
+  endfunction
+
+  // TU control: one TU filling, one predicting. The last group flag and the strip end are kept
+  // for the group about to issue, so that the next start does not wait on the group decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_busy <= 1'b0;
       filled <= 1'b0;
       computing <= 1'b0;
       group <= '0;
+      group_final <= 1'b0;
+      strip_end <= '0;
       extras_wait <= 1'b0;
       extras_load <= 1'b0;
     end else begin
@@ -119,9 +134,13 @@ module ipr_predictor (
         filled <= 1'b0;
         computing <= 1'b1;
         group <= '0;
+        group_final <= 1'b0;
+        strip_end <= strip_word_end(fill_tu.size, 8'd0);
       end else if (issue) begin
         group <= group + 8'd1;
-        if (group == group_last) begin
+        group_final <= (group + 8'd1 == group_last);
+        strip_end <= strip_word_end(tu.size, group + 8'd1);
+        if (group_final) begin
           computing <= 1'b0;
         end
       end
@@ -611,7 +630,7 @@ module ipr_predictor (
     .size         (fill_tu.size),
     .horizontal   ({start_horizontal[1], start_horizontal[1], start_horizontal[0]}),
     .accept       (transpose_accept),
-    .issue_strip  (strip_row[4:2]),
+    .strip_end    (strip_end),
     .issue_hold   (issue_hold),
     .sample_valid (stage_valid[4]),
     .sample_data  (lane_result),

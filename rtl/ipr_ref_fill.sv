@@ -122,6 +122,7 @@ module ipr_ref_fill (
   logic [1:0]       side_needed;
   logic [7:0]       stream_end;
   logic [6:0]       read_delta;
+  logic [2:0]       settle;
   logic             bilinear_allowed;
   logic [7:0][1:0]  unit_available;
   logic [15:0]      unit_available_flat;
@@ -143,16 +144,17 @@ module ipr_ref_fill (
   logic [7:0][1:0]  decode_unit_available;
   logic [15:0]      decode_unit_flat;
   logic             decode_scan_needed;
-  logic [1:0][5:0]  decode_depth;
-  logic [5:0]       array_depth;
+  logic [1:0][5:0]  depth;
+  logic [5:0]       deepest;
+  logic [6:0]       highest;
+  logic [5:0]       placement_depth;
+  logic [6:0]       placement_high;
+  logic [7:0]       placement_extent;
   logic [6:0]       array_high;
   logic [6:0]       array_extent;
   logic [1:0]       array_size;
-  logic [6:0]       decode_high;
-  logic [7:0]       decode_extent;
   logic             array_fits;
   logic [7:0]       placement_sum;
-  logic [6:0]       placement;
   logic [7:0]       base_sum;
 
   assign edge_filters = (size != 2'd3) && !boundary_off;
@@ -236,18 +238,34 @@ module ipr_ref_fill (
   // first. The offset is also the distance from an entry of this TU to the same entry of the TU being
   // predicted, which is the TU before whenever a fill writes, since the next fill starts only after
   // it starts predicting.
+  //
+  // The placement is worked out from the registered mode constants in the three cycles after DECODE,
+  // first the depth and height of this array, then the offset and last the base. The first write
+  // reaches the address stage five cycles after DECODE at the earliest, a cycle after the base is in
+  // place.
   for (genvar m = 0; m < 2; m++) begin : g_depth
-    assign decode_depth[m] = decode_side_needed[m] ? size_n :
-                             decode_negative[m] ? decode_projected[m] : 6'd0;
+    assign depth[m] = side_needed[m] ? size_n :
+                      negative[m] ? projected[m] : 6'd0;
   end
 
-  assign array_depth = (decode_depth[0] > decode_depth[1]) ? decode_depth[0] : decode_depth[1];
-  assign decode_high = (decode_main_needed[0] > decode_main_needed[1]) ? decode_main_needed[0] : decode_main_needed[1];
-  assign decode_extent = 8'(decode_high) + 8'(array_depth) + 8'd1;
-  assign array_fits = (8'(array_extent) + decode_extent) <= 8'd65;
-  assign placement_sum = array_fits ? 8'(array_high) + 8'(array_depth) + 8'd1 : {1'b0, 6'd4 << array_size, 1'b1};
-  assign placement = (placement_sum >= 8'd65) ? 7'(placement_sum - 8'd65) : placement_sum[6:0];
-  assign base_sum = 8'(base) + 8'(placement);
+  assign deepest = (depth[0] > depth[1]) ? depth[0] : depth[1];
+  assign highest = (main_needed[0] > main_needed[1]) ? main_needed[0] : main_needed[1];
+
+  // The offset never exceeds 65, since array_high + depth + 1 is within the two extents
+  assign array_fits = (8'(array_extent) + placement_extent) <= 8'd65;
+  assign placement_sum = array_fits ? 8'(array_high) + 8'(placement_depth) + 8'd1 : {1'b0, 6'd4 << array_size, 1'b1};
+  assign base_sum = 8'(base) + 8'(read_delta);
+
+  always_ff @(posedge clk) begin
+    if (settle[0]) begin
+      placement_depth <= deepest;
+      placement_high <= highest;
+      placement_extent <= 8'(highest) + 8'(deepest) + 8'd1;
+    end
+    if (settle[1]) begin
+      read_delta <= (placement_sum == 8'd65) ? 7'd0 : placement_sum[6:0];
+    end
+  end
 
   // The extent counts the entries that the TU reads, so the corner only with entries below it
   always_ff @(posedge clk) begin
@@ -256,11 +274,15 @@ module ipr_ref_fill (
       array_high <= '0;
       array_extent <= '0;
       array_size <= '0;
-    end else if (state == DECODE) begin
-      base <= (base_sum >= 8'd65) ? 7'(base_sum - 8'd65) : base_sum[6:0];
-      array_high <= decode_high;
-      array_extent <= (array_depth == 6'd0) ? decode_high : 7'(decode_extent);
-      array_size <= size;
+    end else begin
+      if (settle[1]) begin
+        array_high <= placement_high;
+        array_extent <= (placement_depth == 6'd0) ? placement_high : 7'(placement_extent);
+        array_size <= size;
+      end
+      if (settle[2]) begin
+        base <= (base_sum >= 8'd65) ? 7'(base_sum - 8'd65) : base_sum[6:0];
+      end
     end
   end
 
@@ -287,11 +309,19 @@ module ipr_ref_fill (
     main_needed <= decode_main_needed;
     side_needed <= decode_side_needed;
     stream_end <= (decode_needed_end[0] > decode_needed_end[1]) ? decode_needed_end[0] : decode_needed_end[1];
-    read_delta <= placement;
     bilinear_allowed <= strong_smoothing && (size == 2'd3) && filter_enabled(mode_luma, size);
     unit_available <= decode_unit_available;
     corner_available <= avail[16];
     size_four <= (size == 2'd0);
+  end
+
+  // Cycles after DECODE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[1:0], state == DECODE};
+    end
   end
 
   // Control
@@ -844,15 +874,6 @@ module ipr_ref_fill (
   end
 
   // Projection counters, started from the far end of the side for vertical modes
-  logic [2:0] settle;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle <= '0;
-    end else begin
-      settle <= {settle[1:0], state == DECODE};
-    end
-  end
 
   logic map_clk;
 

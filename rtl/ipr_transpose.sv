@@ -17,7 +17,7 @@ module ipr_transpose (
   input  logic [2:0]              horizontal,
   output logic                    accept,
 
-  input  logic [2:0]              issue_strip,
+  input  logic [7:0]              strip_end,
   output logic                    issue_hold,
 
   input  logic                    sample_valid,
@@ -336,18 +336,9 @@ module ipr_transpose (
   end
 
   // The gathering TU may only write a strip once the TU still read out before it has read every
-  // word below the strip's end. Each strip of N/2 words ends at (s + 1) * N/2.
-  logic [7:0] issue_strip_end;
-
-  always_comb begin
-    case (slot_size[started[0] ^ 1'b1])
-      2'd1: issue_strip_end = {3'd0, issue_strip[0], 2'd0} + 8'd4;
-      2'd2: issue_strip_end = {2'd0, issue_strip[1:0], 3'd0} + 8'd8;
-      default: issue_strip_end = {1'b0, issue_strip, 4'd0} + 8'd16;
-    endcase
-  end
-
-  assign issue_hold = (started - read_done == 2'd2) && (issue_strip_end > read_word);
+  // word below the strip's end. Each strip of N/2 words ends at (s + 1) * N/2, and the predictor
+  // keeps that end for the group about to issue.
+  assign issue_hold = (started - read_done == 2'd2) && (strip_end > read_word);
 
   // Banks
   logic [2:0][63:0] bank_rdata;
