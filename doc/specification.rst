@@ -218,7 +218,10 @@ its base. The first write reaches the address stage five cycles after the
 decode at the earliest, so the base is in place a cycle ahead of it. Worked
 out in the decode cycle itself, the chain from the mode registers through
 the angle table to the base missed the clock by 294 ps after synthesis and
-floorplan at SS.
+floorplan at SS. The neighbour requests take the TU size from a register of
+their own, loaded from the descriptor when the fill starts, because the
+fill's size register drives the whole decode and its buffer tree would
+otherwise sit ahead of the line buffer address.
 
 Prediction issues one group of four positions a cycle on every plane (256
 cycles for a 32x32 TU). A group passes through four stages: read addresses,

@@ -66,7 +66,7 @@ module ipr_predictor (
   logic       issue_hold;
   logic       last_issue;
   logic       group_final;
-  logic [7:0] strip_end;
+  logic [5:0] strip_end;
   logic       extras_wait;
   logic       extras_load;
   logic       fill_start;
@@ -98,13 +98,14 @@ module ipr_predictor (
     endcase
   end
 
-  // Word after the strip of a group in the transpose banks, (s + 1) * N/2 (16 for N = 4)
-  function automatic logic [7:0] strip_word_end(input logic [1:0] tu_size, input logic [7:0] tu_group);
+  // Word after the strip of a group in the transpose banks, (s + 1) * N/2 (16 for N = 4), counted in
+  // fours. Every strip ends on a multiple of four words, so bits 1:0 are tied off rather than stored.
+  function automatic logic [5:0] strip_word_end(input logic [1:0] tu_size, input logic [7:0] tu_group);
     case (tu_size)
-      2'd1: return {5'd0, tu_group[3], 2'd0} + 8'd4;
-      2'd2: return {3'd0, tu_group[5:4], 3'd0} + 8'd8;
-      2'd3: return {1'b0, tu_group[7:5], 4'd0} + 8'd16;
-      default: return 8'd16;
+      2'd1: return {5'd0, tu_group[3]} + 6'd1;
+      2'd2: return {3'd0, tu_group[5:4], 1'b0} + 6'd2;
+      2'd3: return {1'b0, tu_group[7:5], 2'd0} + 6'd4;
+      default: return 6'd4;
     endcase
   endfunction
 
@@ -227,6 +228,7 @@ module ipr_predictor (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start          (fill_start),
+    .start_size     (fill_desc.size),
     .reading        (computing | stage_valid[0]),
     .read_positive  (positive_array),
     .live_low       (live_low),

@@ -15,6 +15,7 @@ module ipr_ref_fill (
   input  logic                     scan_en,
 
   input  logic                     start,
+  input  logic [1:0]               start_size,
   input  logic                     reading,
   input  logic [1:0]               read_positive,
   input  logic [1:0][7:0]          live_low,
@@ -108,6 +109,20 @@ module ipr_ref_fill (
   assign chunks = (size == 2'd3) ? 3'd4 : (size == 2'd2) ? 3'd2 : 3'd1;
   assign requests = {chunks, 1'b0};
   assign last_position = {size_n, 2'b00};
+
+  // The neighbour requests take the size from a register of their own, loaded from the descriptor at
+  // the start, because the size register of the TU drives the whole decode and its buffer tree sat
+  // ahead of the line buffer address.
+  logic [1:0] request_size;
+  logic [2:0] request_chunks;
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && start) begin
+      request_size <= start_size;
+    end
+  end
+
+  assign request_chunks = (request_size == 2'd3) ? 3'd4 : (request_size == 2'd2) ? 3'd2 : 3'd1;
 
   // TU constants, decoded in the cycle after the start
   logic [1:0]       horizontal;
@@ -423,12 +438,12 @@ module ipr_ref_fill (
 
   // Neighbour requests in substitution order, two chunk slots ahead of the walk while streaming. The
   // first request goes out while the TU is decoded, since both passes begin with it.
-  assign nb_req_valid = (request_count < requests) &&
+  assign nb_req_valid = (request_count < {request_chunks, 1'b0}) &&
                         ((state == SCAN) ||
                          (((state == DECODE) || (state == STREAM)) && !slot_reserved[request_count[0]]));
-  assign nb_req_segment = (request_count < 4'(chunks));
-  assign nb_req_chunk = (request_count < 4'(chunks)) ? 2'(4'(chunks) - 4'd1 - request_count) :
-                                                       2'(request_count - 4'(chunks));
+  assign nb_req_segment = (request_count < 4'(request_chunks));
+  assign nb_req_chunk = (request_count < 4'(request_chunks)) ? 2'(4'(request_chunks) - 4'd1 - request_count) :
+                                                               2'(request_count - 4'(request_chunks));
 
   always_ff @(posedge clk) begin
     tag_sequence <= {tag_sequence[0], request_count[2:0]};

@@ -17,7 +17,7 @@ module ipr_transpose (
   input  logic [2:0]              horizontal,
   output logic                    accept,
 
-  input  logic [7:0]              strip_end,
+  input  logic [5:0]              strip_end,
   output logic                    issue_hold,
 
   input  logic                    sample_valid,
@@ -337,8 +337,8 @@ module ipr_transpose (
 
   // The gathering TU may only write a strip once the TU still read out before it has read every
   // word below the strip's end. Each strip of N/2 words ends at (s + 1) * N/2, and the predictor
-  // keeps that end for the group about to issue.
-  assign issue_hold = (started - read_done == 2'd2) && (strip_end > read_word);
+  // keeps that end, in fours, for the group about to issue.
+  assign issue_hold = (started - read_done == 2'd2) && ({strip_end, 2'b00} > read_word);
 
   // Banks
   logic [2:0][63:0] bank_rdata;
