@@ -274,6 +274,8 @@ b2086eb     330                    36                     sequencer counts avail
 30481e5     307                    36                     back-to-back issue, overlapped transpose
                                                           path, array placement
 35bf669     307                    33                     first-pass chunks kept for 4x4 and 8x8
+feb76e4     307                    33                     placement and next start from registers
+9eab4d9     307                    33                     request size in a register of its own
 =========== ====================== ====================== ==========================================
 
 Before b2086eb the sequencer held an independent 32x32 until the TU before

@@ -105,6 +105,7 @@ final-7    d8a2ff0  final-5 with    +10.5     0         +2.2 ps   0             
                     the swap ECO,   (sign-off)          (sign-off)                                  53.1%
                     full sign-off
 synth-2    cab4ee5  synthesis       not timed                                             125,963   synthesis only
+synth-3    9eab4d9  floorplan       +79.6     0         not run   not run        not run  128,049   floorplan only
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -150,3 +151,5 @@ Records:
 * ``cts-7-trial.rst``: scratch trees with the chain ends taken off the
   gates and the leaf drivers moved onto their sinks, judged at the tree
   stage
+* ``synth-3.rst``: the throughput changes at synthesis and floorplan, the
+  array placement and the next start moved onto registers
