@@ -31,7 +31,10 @@ report_clock_skew -hold
 # Repair: setup first with the platform's cells, then hold with the HB delay
 # cells freed as well. On cts-2 one repair without them inserted 12,149 hold
 # buffers in 50 minutes and stood at -86 ps (RSZ-0064); at global route
-# (route-2b) the same cells took hold from -89 ps to above zero.
+# (route-2b) the same cells took hold from -89 ps to above zero. Hold stays
+# in this stage: left to global routing on grt-8, the same repair took 110
+# minutes there instead of 7 here, for about the same area (+3.3% against
+# +3.5%), and left setup at -15.1 ps and HB outputs over the slew limit.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -hold

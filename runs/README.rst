@@ -106,6 +106,13 @@ final-7    d8a2ff0  final-5 with    +10.5     0         +2.2 ps   0             
                     full sign-off
 synth-2    cab4ee5  synthesis       not timed                                             125,963   synthesis only
 synth-3    9eab4d9  floorplan       +79.6     0         not run   not run        not run  128,049   floorplan only
+grt-8      a9ba843  global route;   -15.1     -0.036    -23.5 ps  0              not run  133,433   290.0 x 193.3 um
+           (tree    hold repair     (after    (after    (after
+           stage    moved there;    repair)   repair)   1,431 HB
+           hold     detailed route                      buffers)
+           repair   stopped
+           taken
+           out)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -153,3 +160,5 @@ Records:
   stage
 * ``synth-3.rst``: the throughput changes at synthesis and floorplan, the
   array placement and the next start moved onto registers
+* ``grt-8.rst``: synth-2 and the cts-7 tree stage taken to global routing,
+  with the hold repair left to global routing
