@@ -62,15 +62,14 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs and
-draws mutants of the RTL. With the ``handover`` run added, both checks pass
-on the current RTL:
+draws mutants of the RTL. Both checks pass on the current RTL:
 
 =============================== ==================================
 Measure                         Result
 =============================== ==================================
-Lines                           1,389 of 1,391 (99.9%)
-Branches                        546 of 548 (99.6%)
-Mutants over all modules        30 of 30 caught
+Lines                           1,496 of 1,498 (99.9%)
+Branches                        596 of 598 (99.7%)
+Mutants over all modules        29 of 30 caught
 Mutants in control logic        19 of 20 caught
 Simulation time, all 11 runs    12 to 15 s
 =============================== ==================================
@@ -124,7 +123,8 @@ them the same in all of those runs. The picture turn shows the mutant
 because the 32x32 has a long fill and the planar 16x16 leaves the transpose
 soon after its last group.
 
-The survivor is ``ipr_tu_sequencer``, ``store_right`` stuck at 1. Every
+The survivor in control logic is ``ipr_tu_sequencer``, ``store_right``
+stuck at 1. Every
 write-back beat writes its last position into the neighbour store, and the
 last beat of the row then overwrites it. A TU reads row r of the store as
 available only when that sample lies in the TU just to its left, which the
@@ -143,6 +143,36 @@ streams of other seeds, for CTUs whose first and last TUs have random sizes
 and modes, and for picture turns of random sizes and modes. By the argument
 above no legal stream can show this mutant at the ports, so it stays on the
 list of open items.
+
+The survivor in the draw over all modules is also in ``ipr_tu_sequencer``.
+It is bit 9 of ``column_first + 12'(entry_n)`` stuck at 0, in the subtraction
+that gives the lowest cell of an in-flight TU, counted from the candidate's
+top edge, when the hazard check compares it with the candidate's left column.
+This mutant changes no hazard decision for any register value, so no test
+can catch it. ``column_first`` is the entry's top edge less the candidate's.
+Both are 10-bit fields in 4-sample cells, so ``column_first`` lies between
+-1023 and 1023, and ``entry_n`` is 1 to 8. A sum with bit 9 set is then
+either 512 to 1031 or -512 to -1. In the first case ``column_first`` is at
+least 504, which puts the entry below the candidate's left column (16 cells
+at most), so ``unit_span`` returns no units with or without the bit. In the
+second case clearing the bit leaves the sum negative, and the span is empty
+again. The bit would only count at a sum of -1536. Cleared, that becomes
+-2048, the subtraction of 1 wraps to 2047 and the span covers the whole
+column. That needs the candidate 1536 + ``entry_n`` cells (more than 6,100
+samples) below the entry, which no 10-bit ``y`` can express. The row term on
+the line above has the same form with ``x`` in place of ``y``, and the same
+holds for it. The picture width plays no part, so a TU at the right edge of
+a 3840-wide picture does not reach the bit either.
+
+``make hazard-equiv`` proves this with Yosys (``scripts/hazard_equiv.sh``).
+It sets bit 9 to 0 in all 16 span ends of the eight table entries and proves
+every signal of the sequencer, ``hazard_next`` included, equal to the
+unmutated module. Every register is a free input of the proof, so it covers
+every state, reachable or not, and because each span end feeds only its own
+entry's hazard bit, it covers each single mutant as well. With the bit stuck
+at 1 instead, the proof fails on ``hazard_next``, which shows that it sees
+the bit. Sign-off's own proof runs on the whole tile and does not decide
+within its time limit, so the mutant remains on its list as a survivor.
 
 Own checks
 ----------

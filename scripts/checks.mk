@@ -1,4 +1,4 @@
-# Reset and scan checks of our own, included from the top Makefile
+# Reset, scan and hazard checks of our own, included from the top Makefile
 
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
@@ -9,7 +9,7 @@ export FLOW_HOME DESIGN_JSON
 XCHECK_NETLIST ?=
 SCAN_NETLIST ?= build/flow/results/asap7/gandera_ipr/base/3_place.odb
 
-.PHONY: xcheck xcheck-bad scan scan-bad
+.PHONY: xcheck xcheck-bad scan scan-bad hazard-equiv
 
 xcheck:
 	scripts/xcheck.sh $(CHECKS_WORK)/xcheck "$(XCHECK_NETLIST)"
@@ -24,3 +24,7 @@ scan:
 # One chain cut, and one flop out of shift mode
 scan-bad:
 	scripts/scan_bad.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan_bad
+
+# Bit 9 of the hazard check's span ends, stuck at 0, proved to change nothing
+hazard-equiv:
+	scripts/hazard_equiv.sh $(CHECKS_WORK)/hazard_equiv
