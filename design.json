@@ -31,7 +31,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=stall",
                  "+test=config", "+test=reset", "+test=edges", "+test=residual", "+test=filters",
-                 "+test=overlap", "+test=handover"]
+                 "+test=overlap", "+test=handover",
+                 "+test=random +seed=40"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipr_model_pkg.sv",

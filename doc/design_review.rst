@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and a second set of cases came from a later reading of the plan. Each row
+and a second set of cases came from a later reading of the plan. Rows R11
+and R12 come from a review of the throughput changes to the TU sequencer,
+the reference fill and the transpose path (b2086eb to 9eab4d9). Each row
 gives the failing case as it was shown, its severity, what changed, and the
 run or test that covers it. Bench runs are named by their plusargs
 (``test=workload`` and so on).
@@ -148,3 +150,38 @@ run or test that covers it. Bench runs are named by their plusargs
        command, and after reset the tile waits for one before the picture
        start.
      - ``test=reset`` (configuration lost case)
+   * - R11
+     - A TU at the top of a CTU row reads its right neighbour's corner with
+       its above segment, but since b2086eb it waits only for the TUs that
+       hold its available units. In ``test=stall,seed=24`` (width 8), 4x4
+       A at (0,64) has no unit available and is handed over while the 8x8
+       at (0,56) is still in flight. A reads the old sample (3,63) and
+       writes it into corner entry 1 with its first beat. 4x4 B at (4,64),
+       mode 15 with only the corner available, is handed over once the 8x8
+       has been written back and predicts 140 where 121 is expected.
+       ``test=random,seed=40`` fails the same way with 8x8 TUs at (0,64)
+       and (8,64). Both runs pass on a9ba843.
+     - Blocks bit-exact function
+     - A candidate at the top of a CTU row counts the TU that holds
+       p[N-1][-1] as read whatever its availability bit says, because that
+       sample becomes the next TU's corner. In a trial of that change
+       alone both runs pass, as do ``test=random``, ``test=stall`` and
+       ``test=overlap`` with seeds 41 to 60.
+     - ``test=random,seed=40``, now among the bench's runs;
+       ``test=stall,seed=24`` run by hand, since sign-off takes at most 12
+       runs
+   * - R12
+     - Cases worked through the throughput changes and found correct: a
+       32x32 followed by an array that does not fit beside it (same base,
+       writes held by the live window), negative-angle modes followed by
+       positive ones and the reverse, configuration packets between
+       overlapped TUs, a reset between overlapped TUs, a TU at the right
+       edge of a 3,840-wide picture, the transpose guard with mixed sizes
+       and classes, output stalls while the next TU gathers, and the base
+       wrapping past entry 64.
+     - None
+     - None needed.
+     - ``test=random``, ``test=stall`` and ``test=overlap`` with seeds 10
+       to 40 (apart from R11), ``test=config`` with seeds 10 to 40, and the
+       bench's own runs. The right edge at 3,840, the base wrap and the
+       reset of the new registers were checked in the RTL only.

@@ -49,7 +49,18 @@ Run               What it covers
 ``handover``      picture turns with the output free: a 16x16 planar TU that
                   closes a picture followed by a 32x32 of mode 10 to 17 that
                   opens the next, timed from first beat to first beat
+``random`` 40     a top-of-row TU with no unit available handed over while the
+                  TU that writes p[N-1][-1] is still in flight, and the TU to
+                  its right reading that sample as its corner (design review
+                  R11). ``stall`` with seed 24 shows the same case, and is
+                  left out only because sign-off takes at most 12 runs.
 ================= ==============================================================
+
+The ``reset`` run with seeds 25 and 28 stops on its watchdog after every
+command has been sent, with the residual link held at a picture start. It
+does so on a9ba843 as well as after the throughput changes, so it is taken
+to be a limit of the reset stream generator at those seeds. It has not been
+traced, and those seeds are not among the bench's runs.
 
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a

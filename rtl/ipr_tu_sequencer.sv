@@ -252,6 +252,11 @@ module ipr_tu_sequencer
       column_hit = in_column && ((left_units & unit_span(column_first, column_first + 12'(entry_n) - 12'sd1, single)) != '0);
       corner_hit = avail[16] && in_row && in_column;
 
+      // A top-of-row TU captures p[N-1][-1] for the next TU's corner even
+      // where that unit is unavailable, so its writer counts as read.
+      if ((y[3:0] == 4'd0) && in_row && (entry_left <= x + n - 11'd1) && (x + n - 11'd1 < entry_left + entry_n))
+        row_hit = 1'b1;
+
       hazard_next[j] = row_hit || column_hit || corner_hit;
     end
   end

@@ -41,7 +41,7 @@ flatten
 EOF
 
 # One subtraction per table entry and term
-yosys -m slang -q -p "script $work/read.ys; tee -q -o $work/cells.txt select -list a:src=*ipr_tu_sequencer.sv:$row_line.* a:src=*ipr_tu_sequencer.sv:$column_line.* %u t:\$sub %i" \
+yosys -q -p "script $work/read.ys; tee -q -o $work/cells.txt select -list a:src=*ipr_tu_sequencer.sv:$row_line.* a:src=*ipr_tu_sequencer.sv:$column_line.* %u t:\$sub %i" \
   > "$work/cells.log" 2>&1 || fail "yosys could not read the RTL (see $work/cells.log)"
 mapfile -t cells < <(sed -n 's/^ipr_tu_sequencer\///p' "$work/cells.txt")
 [ "${#cells[@]}" -eq 16 ] || fail "found ${#cells[@]} span ends, expected 16 (see $work/cells.txt)"
@@ -63,7 +63,7 @@ prove() {
     echo "equiv_simple"
     echo "equiv_status -assert"
   } > "$work/$name.ys"
-  timeout 900 yosys -m slang -p "script $work/$name.ys" > "$work/$name.log" 2>&1
+  timeout 900 yosys -p "script $work/$name.ys" > "$work/$name.log" 2>&1
 }
 
 # Every register is a free input of the proof, so it holds for any state,
