@@ -50,8 +50,9 @@ until every TU in flight whose samples the next TU reads has been written
 back, and then hands the descriptor to the prediction unit. Only the
 available units and the available corner count as read, so a TU whose
 units over the TU before are marked unavailable is filled while that TU is
-still predicted. The prediction
-unit asks the sequencer for the raw neighbour samples, fills the three
+still predicted. A TU at the top of a CTU row also counts the TU that holds
+p[N-1][-1] as read, whatever that unit's bit says, because it captures that
+sample as the corner of the TU to its right. The prediction unit asks the sequencer for the raw neighbour samples, fills the three
 reference files, and streams predicted beats in raster order, all three
 planes of a position in one beat. The residual path streams residual beats
 of the same TUs in the same order. Reconstruction pairs the two streams beat

@@ -106,13 +106,17 @@ final-7    d8a2ff0  final-5 with    +10.5     0         +2.2 ps   0             
                     full sign-off
 synth-2    cab4ee5  synthesis       not timed                                             125,963   synthesis only
 synth-3    9eab4d9  floorplan       +79.6     0         not run   not run        not run  128,049   floorplan only
-grt-8      a9ba843  global route;   -15.1     -0.036    -23.5 ps  0              not run  133,433   290.0 x 193.3 um
+grt-8      a9ba843  global route;   -15.1     -0.036    -23.5 ps  0              not run  136,344   290.0 x 193.3 um
            (tree    hold repair     (after    (after    (after
            stage    moved there;    repair)   repair)   1,431 HB
            hold     detailed route                      buffers)
            repair   stopped
            taken
            out)
+grt-9      5bec2d3  global route    +5.3      0         +15.0 ps  0              not run  139,774   290.0 x 193.3 um
+           (RTL of  and repair      (after    (after    (after
+           9eab4d9)                 repair)   repair)   198 HB
+                                                        buffers)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -162,3 +166,5 @@ Records:
   array placement and the next start moved onto registers
 * ``grt-8.rst``: synth-2 and the cts-7 tree stage taken to global routing,
   with the hold repair left to global routing
+* ``grt-9.rst``: the throughput RTL taken to global routing, both repair
+  margins met

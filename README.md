@@ -23,22 +23,30 @@ DRC and LVS pass. The remaining failures stand under their rows in
 RTL check's register matching, and both throughput goals.
 
 Commits after 08693d5 change synthesis, the RTL and the tree stage
-(`runs/synth-2.rst`, `runs/cts-7-trial.rst`); no layout has been run with
-them yet.
+(`runs/synth-2.rst`, `runs/cts-7-trial.rst`), and then the architecture
+for throughput: the next TU is filled and issued while the one before is
+still predicted, and the reference array goes into the entries the TU
+before does not read (`runs/synth-3.rst`, design review rows R11 and R12).
+The 32x32 interval falls from 409 to 307 cycles and the dependent 4x4 from
+36 to 33, both still short of their targets. None of these commits has been
+routed: grt-8 took synth-2 and the new tree stage to global routing
+(`runs/grt-8.rst`), and grt-9 took the throughput RTL there
+(`runs/grt-9.rst`). So the layout figures below come from final-7, whose
+RTL is that of 08693d5.
 
 ## Targets and results
 
-Figures are from the sign-off run on final-7 unless another run is named; final-5 is the same routing without the swap ECO, and our own checks ran on final-5 only.
+Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) unless another run is named; final-5 is the same routing without the swap ECO, and our own checks ran on final-5 only. The bench figures come from the RTL at the head of the repository.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock, func at SS | 941 ps, WNS >= 0 | +10.5 ps (+2.7 ps on final-5 before the swap ECO) | final-7 |
 | Hold | >= 0 with 8 ps uncertainty | passes at SS, TT and FF, worst +2.2 ps at FF | final-7 |
 | Scan shift at 200 MHz | setup and hold >= 0 | passes | final-7 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL, the synthesized and the final netlist (11 runs) | final-7 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs); on final-7 the 11 runs of its time passed on the RTL, the synthesized and the final netlist | bench at 01d8b3f; final-7 |
 | Equivalence, final to synthesized | every register | every register equal | final-7 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | final-7 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 caught | final-7 |
+| Coverage | 90% of lines and branches | 99.9% lines (1,498 of 1,500), 99.7% branches (598 of 600) | bench at 01d8b3f |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 01d8b3f |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 307 (256 where both arrays fit in a reference file) | bench, 30481e5 |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33 | bench, 35bf669 |
 | Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 138,189 placed at the end without taps and fill (116,655 logic cells by sign-off's count) | final-7 |
@@ -75,10 +83,14 @@ Figures are from the sign-off run on final-7 unless another run is named; final-
   changed (`runs/synth-2.rst`), and the whole design is still to be checked
   again.
 * Throughput, size and dependent latency. Both bench figures miss their
-  goals, the cell count is two and a half times the estimate, and dependent
-  TUs take 52 to 128 cycles from 8x8 up against the plan's 10.
-* One mutant survives (`store_right` stuck at 1, equivalent on legal
-  streams).
+  goals (307 and 33 cycles against 256 and 14), the cell count is nearly
+  three times the estimate (139,774 after global route on grt-9), and
+  dependent TUs take 49 to 128 cycles from 8x8 up against the plan's 10.
+* The throughput RTL has been taken to global routing only (grt-9: setup
+  +5.3 ps and hold +15.0 ps after repair, no overflow); detailed routing,
+  GDS and sign-off have not run on it.
+* Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
+  streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
 * Detailed routing needs about 55 GB of memory and swap together; on this
   47 GB machine a 40 GB swap file was added by hand for final-5.
 
@@ -103,12 +115,13 @@ swap together (final-5).
 | `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; detailed routing, every round, its database kept; a continuation on that database (only with `DRT_CONTINUE=1`); the repair on the routed database (the full repair with `ECO=1`, SLVT swaps alone with `ECO=swap`); fill, final report and GDS |
 | `make clocks`, `make clocks-bad` | clock gating share and insertion delay at the port registers after the tree, and the same report held to limits it must fail |
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
+| `make hazard-equiv` | proof that bit 9 of the hazard check's span ends changes nothing, with a stuck-at-1 control that must fail |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, SDC, pin order, and timing models at SS and FF |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
 
-From an empty build on this machine (12 threads) the stages take about
-5 minutes for synthesis, 2 for the floorplan, 26 for placement, 22 for the
-tree, 31 for global routing, about 150 for detailed routing (final-5,
+From an empty build on this machine the stages take about 5 minutes for
+synthesis, 3 for the floorplan, 29 for placement, 26 for the tree and 24 for
+global routing (grt-9, 14 threads), about 150 for detailed routing (final-5,
 with trials beside it; round 0 alone took 25 minutes on final-3) and 11 for
 fill, the final report and GDS; the sign-off run then takes about 34 minutes
 with `-j 12` (final-5).
