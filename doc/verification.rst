@@ -56,11 +56,17 @@ Run               What it covers
                   left out only because sign-off takes at most 12 runs.
 ================= ==============================================================
 
-The ``reset`` run with seeds 25 and 28 stops on its watchdog after every
-command has been sent, with the residual link held at a picture start. It
-does so on a9ba843 as well as after the throughput changes, so it is taken
-to be a limit of the reset stream generator at those seeds. It has not been
-traced, and those seeds are not among the bench's runs.
+The ``reset`` run sends 12 pictures (0 to 11), and its last reset is
+applied once the residual link has passed the second TU of picture 9. The
+command link is held ahead of the configuration packet of picture 11 until
+that reset is over, because the tile needs a configuration packet and a TU
+command with ``picture_start`` after it to restart. Without the hold, seeds
+25 and 28 (where pictures 9 and 10 hold two TUs each) sent both packets
+before the reset, and the tile then kept the first residual beat of picture
+11 waiting for a command picture that never came, as the Reset section of
+the interface document specifies. The scenario also waits for a beat
+offered while ``rec_ready`` is already low, so that a beat is held on the
+output at every seed. The run passes with seeds 1 to 30.
 
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a

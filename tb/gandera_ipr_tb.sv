@@ -932,14 +932,20 @@ module automatic gandera_ipr_tb;
     cmd_hold_at = -1;
 
     // Long reset with a beat held on the output
+    // The command link stops ahead of the configuration packet of the last picture until the reset
+    // is over. Otherwise it can send that packet and the picture start before the reset when
+    // pictures 9 and 10 are short, and the tile then has no picture to restart on.
+    cmd_hold_at = packet_of_tu(reset_picture_first[11]) - 1;
     guard = 0;
     while (!(res_tu > reset_picture_first[9] + 1) && guard < 20000) begin
       @(posedge clk);
       guard++;
     end
+    // rec_ready falls only at the next falling edge, so a beat offered now may still leave. Wait for
+    // one that is offered while rec_ready is already low.
     rec_hold_low = 1;
     guard = 0;
-    while (rec_valid !== 1'b1 && guard < 2000) begin
+    while (!(rec_valid === 1'b1 && rec_ready === 1'b0) && guard < 2000) begin
       @(posedge clk);
       guard++;
     end
@@ -948,6 +954,7 @@ module automatic gandera_ipr_tb;
     reset_request = 30;
     wait_cycles(10);
     rec_hold_low = 0;
+    cmd_hold_at = -1;
   endtask
 
   // Long holds on one input link, so the other fills the command queue or the residual buffers
