@@ -68,6 +68,14 @@ the interface document specifies. The scenario also waits for a beat
 offered while ``rec_ready`` is already low, so that a beat is held on the
 output at every seed. The run passes with seeds 1 to 30.
 
+At seed 25 the third scenario (residuals ahead) tests nothing. Its second
+reset leaves the command link at packet 32, already past the scenario's hold
+point at packet 25, so the tile waits for a configuration packet for the
+scenario's whole 3,000-cycle timeout until the next reset clears it. The run
+still passes, with no restart counted for that case. The bench's own seed is
+not 25, so the bench's runs are not affected, but the scenario's hold point
+is not yet tied to where the reset before it leaves the command link.
+
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a
 wrong ``rec_picture_start``, a one-cycle pass-through, a beat that changes
