@@ -66,15 +66,39 @@ before the reset, and the tile then kept the first residual beat of picture
 11 waiting for a command picture that never came, as the Reset section of
 the interface document specifies. The scenario also waits for a beat
 offered while ``rec_ready`` is already low, so that a beat is held on the
-output at every seed. The run passes with seeds 1 to 30.
+output at every seed.
 
-At seed 25 the third scenario (residuals ahead) tests nothing. Its second
-reset leaves the command link at packet 32, already past the scenario's hold
-point at packet 25, so the tile waits for a configuration packet for the
-scenario's whole 3,000-cycle timeout until the next reset clears it. The run
-still passes, with no restart counted for that case. The bench's own seed is
-not 25, so the bench's runs are not affected, but the scenario's hold point
-is not yet tied to where the reset before it leaves the command link.
+The second reset leaves the command link short of the configuration packet
+of picture 4, 5 or 6, depending on the seed. Once that reset has acted, the
+third scenario (residuals ahead) holds the command link after the first TU
+of the first picture whose configuration packet has not been sent, and the
+residual link runs through the picture after it up to the next picture
+start. The fourth scenario then loses the configuration of the picture after
+the one the tile restarts on. It also waits for the tile to run again before
+its reset, because the command queue can take that configuration packet long
+before the residual link reaches the restart. With the hold fixed in picture
+4, the command link stopped as soon as the third scenario began at seeds 4,
+7, 8, 11, 12, 16, 23, 25, 27, 31 and 40 of seeds 1 to 40, so neither the
+second nor the third scenario restarted the tile, and at seeds 20, 32 and 35
+the fourth reset came before the third scenario's restart. Each of those
+runs passed.
+
+The bench counts restarts and picture starts without configuration
+between one reset and the next, and the run fails unless each reset is
+followed by its case:
+
+========================= ====================================================
+Reset                     Required before the next reset or the end
+========================= ====================================================
+1, reset alone            a restart
+2, commands ahead         a restart with the residuals behind
+3, residuals ahead        a restart with the residuals ahead
+4, configuration lost     a restart and a picture start without configuration
+5, beat held              a restart, and a beat held on the output when the
+                          reset is applied
+========================= ====================================================
+
+The run passes with seeds 1 to 40.
 
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a

@@ -165,6 +165,7 @@ module automatic gandera_ipr_tb;
   int residual_beats_dropped = 0;
   int restarts [3] = '{0, 0, 0};  // numbers equal, residuals ahead, residuals behind
   int starts_without_config = 0;
+  bit beat_held_at_reset = 0;
   bit acted = 0;
   bit first_after_reset = 0;
   longint last_activity = 0;
@@ -427,6 +428,18 @@ module automatic gandera_ipr_tb;
     pair_tus();
   endfunction
 
+  // Restarts and lost configurations so far, taken as each reset acts
+  typedef int restart_counts_t [4];  // numbers equal, residuals ahead, residuals behind, start without configuration
+  restart_counts_t counts_at_reset [$];
+
+  function restart_counts_t restart_counts();
+    restart_counts_t counts;
+    for (int kind = 0; kind < 3; kind++)
+      counts[kind] = restarts[kind];
+    counts[3] = starts_without_config;
+    return counts;
+  endfunction
+
   // Reset acts on the tile
   // Beats that left before the reset must be a prefix of the expected stream. The TU that was
   // cut short is computed with its intended residuals, since some of its beats may have left.
@@ -455,6 +468,7 @@ module automatic gandera_ipr_tb;
       match_beats();
       if (received.size() > 0)
         fail($sformatf("%0d rec beats before the reset at cycle %0d that no TU explains", received.size(), cycle));
+      counts_at_reset.push_back(restart_counts());
       resets_seen++;
       first_after_reset = 1;
     end
@@ -875,12 +889,27 @@ module automatic gandera_ipr_tb;
     return -1;
   endfunction
 
+  // First picture whose configuration packet is at or after the given packet
+  function int picture_configured_from(int packet);
+    foreach (reset_picture_first[p])
+      if (packet_of_tu(reset_picture_first[p]) - 1 >= packet)
+        return p;
+    return $size(reset_picture_first);
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
 
+  // Until the given reset has acted, so that the links are where the tile sees them next
+  task automatic wait_reset_acted(int number);
+    while (resets_seen < number)
+      @(posedge clk);
+  endtask
+
   task automatic reset_scenarios();
     int guard;
+    int held_picture;
 
     // Reset alone in the middle of a 32x32 TU, about 100 beats in, neighbours still sending
     guard = 0;
@@ -905,23 +934,41 @@ module automatic gandera_ipr_tb;
     wait_cycles(3);
     res_hold_at = -1;
 
-    // Residual link ahead: commands stop inside picture 4 while residuals reach picture 5
-    cmd_hold_at = packet_of_tu(reset_picture_first[4] + 1);
+    // Residual link ahead: commands stop after the first TU of the next picture to be configured,
+    // while residuals run through the picture after it
+    // Where reset 2 leaves the command link depends on the seed, so the held picture is read from
+    // the link once that reset has acted. The residual link stops short of the picture after that,
+    // so that the tile restarts on it. Scenarios 4 and 5 need four more pictures.
+    wait_reset_acted(2);
+    held_picture = picture_configured_from(cmd_index);
+    if (held_picture > 6) begin
+      fail($sformatf("reset 2 left the command link at packet %0d, too few pictures after picture %0d for the scenarios left",
+                     cmd_index, held_picture));
+      held_picture = 6;
+    end
+    cmd_hold_at = packet_of_tu(reset_picture_first[held_picture] + 1);
+    res_hold_at = reset_picture_first[held_picture + 2];
     guard = 0;
-    while (!(res_tu > reset_picture_first[5]) && guard < 3000) begin
+    while (!(res_tu > reset_picture_first[held_picture + 1]) && guard < 3000) begin
       @(posedge clk);
       guard++;
     end
     wait_cycles(5);
-    $display("reset 3 at cycle %0d, commands at packet %0d, residuals at TU %0d", cycle, cmd_index, res_tu);
+    $display("reset 3 at cycle %0d, commands at packet %0d, residuals at TU %0d, commands held in picture %0d",
+             cycle, cmd_index, res_tu, held_picture);
     reset_request = 3;
     wait_cycles(2);
     cmd_hold_at = -1;
+    res_hold_at = -1;
 
     // Configuration lost: a one-cycle reset between the configuration packet and the picture start
-    cmd_hold_at = packet_of_tu(reset_picture_first[7]);
+    // of the picture after the one the tile restarts on
+    // The command queue can take that configuration packet well before the residual link reaches
+    // the restart, so the reset also waits for the tile to run again.
+    cmd_hold_at = packet_of_tu(reset_picture_first[held_picture + 3]);
+    wait_reset_acted(3);
     guard = 0;
-    while (cmd_index < cmd_hold_at && guard < 20000) begin
+    while (!(cmd_index >= cmd_hold_at && command_state == CMD_RUN) && guard < 20000) begin
       @(posedge clk);
       guard++;
     end
@@ -951,11 +998,40 @@ module automatic gandera_ipr_tb;
     end
     wait_cycles(20);
     $display("reset 5 at cycle %0d, rec_valid %0b", cycle, rec_valid);
+    beat_held_at_reset = rec_valid === 1'b1 && rec_ready === 1'b0;
     reset_request = 30;
     wait_cycles(10);
     rec_hold_low = 0;
     cmd_hold_at = -1;
   endtask
+
+  // Every reset scenario must lead to a restart, and scenarios 2 to 4 to the case they are built for
+  function void check_reset_cases();
+    string names [5] = '{"reset alone", "commands ahead", "residuals ahead", "configuration lost", "beat held"};
+    int wanted [5] = '{-1, 2, 1, 3, -1};  // index into restart_counts_t, -1 for none
+    string kinds [4] = '{"restart with equal numbers", "restart with residuals ahead", "restart with residuals behind",
+                         "picture start without configuration"};
+    restart_counts_t marks [$];
+    marks = counts_at_reset;
+    marks.push_back(restart_counts());
+    if (marks.size() != 6) begin
+      fail($sformatf("reset run: %0d resets acted where 5 are applied", marks.size() - 1));
+      return;
+    end
+    for (int k = 1; k <= 5; k++) begin
+      int seen [4];
+      for (int kind = 0; kind < 4; kind++)
+        seen[kind] = marks[k][kind] - marks[k - 1][kind];
+      $display("after reset %0d (%s): restarts %0d equal, %0d residuals ahead, %0d residuals behind, %0d picture starts without configuration",
+               k, names[k - 1], seen[0], seen[1], seen[2], seen[3]);
+      if (seen[0] + seen[1] + seen[2] == 0)
+        fail($sformatf("reset %0d (%s): no restart before the next reset or the end", k, names[k - 1]));
+      if (wanted[k - 1] >= 0 && seen[wanted[k - 1]] == 0)
+        fail($sformatf("reset %0d (%s): no %s", k, names[k - 1], kinds[wanted[k - 1]]));
+    end
+    if (!beat_held_at_reset)
+      fail("reset 5 (beat held): no beat held on the output when the reset was applied");
+  endfunction
 
   // Long holds on one input link, so the other fills the command queue or the residual buffers
   task automatic stall_scenarios();
@@ -1454,9 +1530,11 @@ module automatic gandera_ipr_tb;
 
     $display("cycles %0d, TUs checked %0d, rec beats %0d, directed samples %0d, resets %0d, commands dropped %0d, residual beats dropped %0d",
              cycle, tus_checked, beats_received, directed_checked, resets_seen, commands_dropped, residual_beats_dropped);
-    if (test_name == "reset")
+    if (test_name == "reset") begin
       $display("restarts: %0d with equal numbers, %0d with residuals ahead, %0d with residuals behind, %0d picture starts without configuration",
                restarts[0], restarts[1], restarts[2], starts_without_config);
+      check_reset_cases();
+    end
     if (test_name == "workload")
       print_figures();
     if (test_name == "handover")
