@@ -131,9 +131,10 @@ handoff: final
 	  mkdir -p $(HANDOFF) && \
 	  cp $(RESULTS)/handoff/* $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF)/)
 
-# Sign-off, then our own checks on the final netlist
+# Sign-off, its figures written to runs/signoff.csv, then our own checks on
+# the final netlist
 signoff: final
-	signoff run signoff/gandera_ipr.toml; status=$$?; \
+	signoff run signoff/gandera_ipr.toml -j $(NUM_CORES) --record; status=$$?; \
 	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(RESULTS)/6_final.odb \
 	  COUNT_DB=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
