@@ -1,0 +1,126 @@
+final-8: the head RTL from an empty build towards sign-off
+==========================================================
+
+final-8 is ``make signoff NUM_CORES=14`` from an empty build on commit
+0e1daf8, whose RTL is that of 01d8b3f (the throughput RTL of
+``runs/synth-3.rst`` with the fix for design review row R11) and whose flow
+is the one of grt-9 (``runs/grt-9.rst``). The same command had been started
+once before on commit b69ee2e, whose flow inputs are the same; that machine
+was replaced during detailed routing and its build was lost, so final-8
+started again from nothing. Every figure the two attempts share up to the
+end of global routing came out the same, since the thread count was the
+same (14).
+
+Detailed routing had not ended at this commit; the figures below end at
+global routing.
+
+Results up to global routing
+----------------------------
+
+========================================== ==================================
+Figure                                     final-8 (grt-9)
+========================================== ==================================
+Synthesized cells, area                    130,237, 26,875.5 um2 with the
+                                           macros; 16,211 um2 of cells and
+                                           10,664 um2 of macros by Liberty
+                                           (128,049, 26,658.9)
+Core, die                                  293.22 x 195.48 um (57,318.6
+                                           um2), die 295.38 x 197.64 um
+Floorplan, ideal clocks                    setup +100.9 ps (+93.5)
+Detailed placement                         setup -93.4 ps, TNS -115.5 ns,
+                                           the worst path from ``scan_en``
+                                           to a scan enable pin (-43.4)
+Tree stage setup repair                    921 endpoints below 50 ps; 284
+                                           resized (220 by Vt), 15 buffers,
+                                           3 cloned; +48.1 ps at its end
+                                           (769; +50.2)
+Tree stage hold repair                     27,521 endpoints below 15 ps;
+                                           7,066 hold buffers, -27.4 ps at
+                                           its end (28,120; 4,315, -27.7)
+Port registers at FF (port_clock)          582 ungated in 73 groups (358
+                                           behind gates), 209.0 to 240.6
+                                           ps, mean 224.6, target 236.5 ps
+                                           (582 in 70 groups)
+Scan restitch, chain ends                  17,409 flops in 16 chains of
+                                           1,088 and 1,089; 1,132 late hops
+                                           before, 14 after (worst 60.6
+                                           ps); of 32 chain end flops 6
+                                           onto port buffers, 13 on buffers
+                                           of their own, 4 behind gates
+                                           left (1,372, 17; 8, 9, 6)
+Global route                               no overflow, 1,271,096 um; M2 /
+                                           M3 / M4 50.1% / 37.7% / 43.4%
+                                           (1,255,826 um; 50.9%, 37.6%,
+                                           43.7%)
+Before the repair after global routing     setup -89.2 ps (TNS -6.03 ns),
+                                           hold -34.6 ps (-69.9, -2.20;
+                                           -46.1)
+Slew and capacitance repair                154 slew misses; 157 buffers in
+                                           141 nets, 117 resized (123; 72,
+                                           99)
+Setup repair                               27 of 136 endpoints; 82
+                                           resized (70 by Vt), 3 buffers,
+                                           1 removed (21 of 105; 22, 1)
+Hold repair                                653 endpoints below 15 ps, 579
+                                           hold buffers (517, 198)
+After repair                               setup +3.8 ps, TNS 0, hold
+                                           +9.9 ps (+5.3, 0, +15.0)
+Cells after global route (make cells)      141,888 without taps and fill
+                                           (6,675 taps), 15.4% SLVT
+                                           (139,774, 15.0%)
+Stage times (14 threads)                   synthesis 568 s, floorplan
+                                           346 s, placement 2,569 s, tree
+                                           1,815 s, global route 2,116 s
+========================================== ==================================
+
+The tree stage's hold repair stopped at its buffer bound this time ("unable
+to repair all hold violations within margin") with 7,066 buffers, where
+grt-9 needed 4,315 on the RTL before the R11 fix. The repair after global
+routing then had 653 endpoints left and met hold, but at +9.9 ps, below
+its 15 ps margin.
+
+The flow's ``4_cts_final.rpt`` shows -225 ps at ``xbus_out[174]``; it is
+written in the middle of the stage, before ``port_clock`` moves the port
+registers onto their own taps, and that register is on ``port_clknet_51``
+in the stage's database. The stage's last figures are those of its log.
+
+The netlist against the RTL
+---------------------------
+
+The sign-off command's ``rtl`` check was run alone on this run's tree-stage
+database (``signoff run --only rtl -j 1``, with the project's configuration
+copied to a scratch folder and its ``odb`` file pointed at ``4_cts.odb``;
+1,142 s). It passes: every one of 54,550 compare points matches the RTL,
+197 of them (sums in the plane 0 lane 0 predictor and others) over 20,000
+random cycles where the proof is incomplete and the rest by proof, compared
+with ``scan_en`` at 0 and without the scan outputs. Its only failure was
+the pending row ``gandera_ipr:rtl`` with nothing left under it, and that
+row is removed. On final-5 and final-7 the check failed with 1,182 of
+17,689 registers. The cells that the tree and the repairs add after this
+database do not change the logic, but the check has not run on a final
+database of this netlist.
+
+Own checks on the global-route database
+---------------------------------------
+
+``make check cells clocks xcheck NUM_CORES=1`` with each database variable
+pointed at a copy of ``5_1_grt.odb``:
+
+* ``check``: utilization 52.3%, core 293.22 x 195.48 um at an east-west
+  side 1.500 times the north-south side, keep-outs, pin sides, macro
+  orientation and legality, 16 chains of 1,088 and 1,089 flops (all
+  17,409 scan flops chained) and layers pass. ``supplies`` fails with
+  30,256 supply pins unconnected: the cells that the tree and the repairs
+  add get their supply connections only in the flow's final report step
+  (``global_connect`` in ``final_report.tcl``), so this item counts on the
+  placement and the final database, not here.
+* ``cells``: 141,888 cells without taps and fill, 15.4% SLVT: passes.
+* ``clocks``: 94.5% of 17,409 flops behind a gate (961 ungated, 576 of
+  them in ``u_xbus_pipe``); input registers clocked at 397.9 to 457.2 ps,
+  output registers at 410.0 to 441.8 ps (placement-stage parasitics at
+  SS): passes.
+* ``xcheck``: no control output unknown after reset (RTL): passes.
+
+The scan shift simulation was not run, since it would have run beside the
+detailed router, which held 44 GB of the machine's 47.
+

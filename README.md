@@ -19,8 +19,9 @@ round on the database of commit 08693d5, then the SLVT swap ECO of
 `flow/eco_swap.tcl` with `flow/eco_extract.tcl`): SIGNOFF OPEN once the
 electrical row is removed. Setup and hold, slew and capacitance, routing,
 DRC and LVS pass. The remaining failures stand under their rows in
-`signoff/pending`: the clock tree's port-register skew and clock slew, the
-RTL check's register matching, and both throughput goals.
+`signoff/pending`: the clock tree's port-register skew and clock slew and
+both throughput goals; the RTL check's register matching failed there too,
+and now passes on the new netlist (below).
 
 Commits after 08693d5 change synthesis, the RTL and the tree stage
 (`runs/synth-2.rst`, `runs/cts-7-trial.rst`), and then the architecture
@@ -28,11 +29,12 @@ for throughput: the next TU is filled and issued while the one before is
 still predicted, and the reference array goes into the entries the TU
 before does not read (`runs/synth-3.rst`, design review rows R11 and R12).
 The 32x32 interval falls from 409 to 307 cycles and the dependent 4x4 from
-36 to 33, both still short of their targets. None of these commits has been
-routed: grt-8 took synth-2 and the new tree stage to global routing
-(`runs/grt-8.rst`), and grt-9 took the throughput RTL there
-(`runs/grt-9.rst`). So the layout figures below come from final-7, whose
-RTL is that of 08693d5.
+36 to 33, both still short of their targets. final-8 (`runs/final-8.rst`)
+is `make signoff` from an empty build on commit 0e1daf8, whose RTL is that
+of 01d8b3f: it met both margins at global routing (setup +3.8 ps, TNS 0,
+hold +9.9 ps, no overflow), and the sign-off command's `rtl` check, run
+alone on its tree-stage database, passes. Its detailed routing had not ended at this commit. So the layout
+figures below still come from final-7, whose RTL is that of 08693d5.
 
 ## Targets and results
 
@@ -45,14 +47,15 @@ Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) un
 | Scan shift at 200 MHz | setup and hold >= 0 | passes | final-7 |
 | Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs); on final-7 the 11 runs of its time passed on the RTL, the synthesized and the final netlist | bench at 01d8b3f; final-7 |
 | Equivalence, final to synthesized | every register | every register equal | final-7 |
+| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes on the tree-stage database of final-8; 197 of 54,550 compare points rest on 20,000 random cycles, the rest proved (final-7 failed with 1,182 of 17,689 registers) | final-8 tree stage, `signoff run --only rtl` |
 | Coverage | 90% of lines and branches | 99.9% lines (1,498 of 1,500), 99.7% branches (598 of 600) | bench at 01d8b3f |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 01d8b3f |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 307 (256 where both arrays fit in a reference file) | bench, 30481e5 |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33 | bench, 35bf669 |
-| Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 138,189 placed at the end without taps and fill (116,655 logic cells by sign-off's count) | final-7 |
+| Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 138,189 placed at the end without taps and fill (116,655 logic cells by sign-off's count) on final-7; 130,237 synthesized and 141,888 after global routing on final-8 | final-7; final-8 (`make cells` on its global-route database) |
 | Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 52.8% at the end (cells and macros) | final-5, floorplan check |
 | Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes on the final database | final-5, scan check |
-| Clock gating | throughout | 94.9% of 17,344 flops behind a gate | final-5, clock report |
+| Clock gating | throughout | 94.9% of 17,344 flops behind a gate on final-5; 94.5% of 17,409 after global routing on final-8 | final-5, final-8, clock report |
 | Port-register skew | sign-off's limit 47.1 ps | 108.2 ps at SS (59 of 971 over), 79.4 ps at TT, 63.9 ps at FF | final-7 |
 | Clock slew at TT | at most 60 ps | 115.2 ps, 48 pins over | final-7 |
 | Slew and capacitance | Liberty and SDC limits | pass at every corner (final-5 had one scan input at 325.7 ps at SS) | final-7 |
@@ -60,7 +63,7 @@ Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) un
 | Detailed route | no marker | no marker, short or open after round 6 | final-7 |
 | DRC | no class beyond a stock block's | no marker beyond the stock classes | final-7 |
 | LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-7 |
-| SLVT share | at most 28% of cells | 13.9% on final-5; final-7 has 22 more SLVT cells (19,247) | final-5, cell count |
+| SLVT share | at most 28% of cells | 13.9% on final-5; final-7 has 22 more SLVT cells (19,247); 15.4% after global routing on final-8 | final-5, final-8, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL | xcheck |
 | Static IR drop | 3% per rail | 1.015% on VDD, 0.999% on VSS | final-7 |
 | Power | on the workload | 81.41 mW at TT in func | final-7 |
@@ -77,18 +80,21 @@ Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) un
   (`runs/cts-7-trial.rst`, judged at the tree stage only); the early
   registers on port buffers and the clock slew of the residual buffers'
   capture registers are not answered yet.
-* rtl: 1,182 registers' next states differ from the RTL on final-5. The
-  cause is in synthesis, which renumbered and moved register-array flops
-  and folded constant flops that have no reset. Synthesis and the RTL are
-  changed (`runs/synth-2.rst`), and the whole design is still to be checked
-  again.
+* rtl: 1,182 registers' next states differed from the RTL on final-5 and
+  final-7, from synthesis, which renumbered and moved register-array flops
+  and folded constant flops that have no reset. After the changes of
+  `runs/synth-2.rst` the check passes on final-8's tree-stage database
+  (its `gandera_ipr:rtl` row is removed); it has not run on a final
+  database of the new netlist.
 * Throughput, size and dependent latency. Both bench figures miss their
   goals (307 and 33 cycles against 256 and 14), the cell count is nearly
-  three times the estimate (139,774 after global route on grt-9), and
+  three times the estimate (141,888 after global route on final-8), and
   dependent TUs take 49 to 128 cycles from 8x8 up against the plan's 10.
-* The throughput RTL has been taken to global routing only (grt-9: setup
-  +5.3 ps and hold +15.0 ps after repair, no overflow); detailed routing,
-  GDS and sign-off have not run on it.
+* The head RTL has not been signed off on a routed database. final-8 met
+  both margins at global routing (setup +3.8 ps, TNS 0, hold +9.9 ps, no
+  overflow), with hold below the repair's 15 ps margin after 7,066 hold
+  buffers at the tree stage; its detailed routing had not ended at this commit, and
+  no GDS or sign-off run has been made on it.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
 * Detailed routing needs about 55 GB of memory and swap together; on this
@@ -119,12 +125,13 @@ swap together (final-5).
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, SDC, pin order, and timing models at SS and FF |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
 
-From an empty build on this machine the stages take about 5 minutes for
-synthesis, 3 for the floorplan, 29 for placement, 26 for the tree and 24 for
-global routing (grt-9, 14 threads), about 150 for detailed routing (final-5,
-with trials beside it; round 0 alone took 25 minutes on final-3) and 11 for
-fill, the final report and GDS; the sign-off run then takes about 34 minutes
-with `-j 12` (final-5).
+From an empty build the stages took 9 minutes for synthesis, 6 for the
+floorplan, 43 for placement, 30 for the tree and 35 for global routing on
+final-8 (14 threads; grt-9's took 5, 3, 29, 26 and 24 minutes on the
+machine before this one); detailed routing took about 150 minutes on final-5. Fill, the final report
+and GDS took 11 minutes and the sign-off run about 34 with `-j 12` on
+final-5. `make signoff` runs the sign-off command with `--record`, whose
+`record` check compares the run's figures with `runs/signoff.csv`.
 `runs/signoff.csv` holds the main figures of the last full run, written by
 `signoff run signoff/gandera_ipr.toml --record`.
 
