@@ -269,5 +269,8 @@ packed the two ``angle`` words into one and moved the mode registers behind
 the angle table, and ``opt_dff`` removed nine flops whose input is a
 constant 1 and which have no reset. Synthesis now maps register arrays to
 flops before those passes, and the RTL ties the constant bits off
-(``runs/synth-2.rst``). The check has not yet been run again on the whole
-design.
+(``runs/synth-2.rst``). On final-8's tree-stage database (RTL of 01d8b3f)
+the check passes: of 54,550 compare points, 197 rest on 20,000 random
+cycles where the proof is incomplete and the rest are proved, with
+``scan_en`` at 0 and the scan outputs not compared (``runs/final-8.rst``).
+It has not run on a final database of this netlist.
