@@ -117,6 +117,11 @@ grt-9      5bec2d3  global route    +5.3      0         +15.0 ps  0             
            (RTL of  and repair      (after    (after    (after
            9eab4d9)                 repair)   repair)   198 HB
                                                         buffers)
+final-8    0e1daf8  every detailed  +3.8 (GR  0 (GR     +9.9 at   0              0 router 141,888   293.2 x 195.5 um,
+           (RTL of  route round,    repair);  repair)   GR; -14.5 (1,271,096 um)  markers  (after             52.3% (GR)
+           01d8b3f) swap ECO; GDS   +11.0               (ECO                              GR)
+                    and sign-off    (ECO                session)
+                    not reached     session)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -168,3 +173,6 @@ Records:
   with the hold repair left to global routing
 * ``grt-9.rst``: the throughput RTL taken to global routing, both repair
   margins met
+* ``final-8.rst``: make signoff from an empty build at the head, through
+  every detailed-route round and the swap ECO; the rtl check on its tree
+  stage

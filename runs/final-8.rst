@@ -11,8 +11,10 @@ started again from nothing. Every figure the two attempts share up to the
 end of global routing came out the same, since the thread count was the
 same (14).
 
-Detailed routing had not ended at this commit; the figures below end at
-global routing.
+Detailed routing ended with no violation after 3 h 7 min. The swap ECO
+followed, and fill, the final report and the GDS were running when the
+session had to land, so the sign-off run did not start: there is no
+GDS, sign-off verdict or own check on a final database of final-8.
 
 Results up to global routing
 ----------------------------
@@ -84,6 +86,52 @@ written in the middle of the stage, before ``port_clock`` moves the port
 registers onto their own taps, and that register is on ``port_clknet_51``
 in the stage's database. The stage's last figures are those of its log.
 
+Detailed routing
+----------------
+
+``drt1``, every round on 14 threads (``5_2_route.log``):
+
+===== ========== ============
+Round Violations Elapsed
+===== ========== ============
+0     36,776     42 min 52 s
+1     3,906      1 h 10 min
+2     2,551      38 min 53 s
+3     74         18 min 21 s
+4     7          2 min 14 s
+5     7          0 s
+6     0          5 min 7 s
+===== ========== ============
+
+The router's own run took 2 h 58 min and the whole step 3 h 7 min, with
+pin access; it peaked at 47.8 GB, with up to 4 GB of the swap file in use.
+At the end: 1,017,655 um of wire and 1,465,198 vias. final-5 went the same
+way (35,765, 4,119, 2,557, 65, 10, 10, 0 in 2 h 26 min on 12 threads).
+
+The swap ECO
+------------
+
+``flow/eco_extract.tcl`` and ``flow/eco_swap.tcl`` on the routed database
+(their own logs; parasitics of the ECO's own extraction, 142,232 nets):
+
+* before the swaps: setup -3.49 ps (TNS -20.4 ps), ``worst slack min``
+  (hold) -14.58 ps;
+* one setup round made 49 cells on 24 paths within 5 ps SLVT, and 11 slew
+  drivers were made SLVT, with 100 pins left over 95% of the slew limit;
+* after: setup +11.03 ps, TNS 0, hold -14.53 ps; 21,845
+  SLVT and 126,718 LVT cells.
+
+Its slew report puts the clock pin of the SRAM of
+``u_tu_sequencer/u_line_buffer/u_line_buf[2]`` at 448.9 ps at SS against
+the 320 ps limit, before and after the swaps, and then ten capture pins of
+``u_predictor/g_plane[1].u_ref_regfile`` at about 347 ps (the swaps fix
+these). The SRAM clock pin is on the register tree, and no swap reaches it.
+The ECO session loads both corners and reads its one SPEF for both, so its
+``worst slack min`` of -14.5 ps is a hold miss on the routed database by
+the flow's own reading (global route had met hold at +9.9 ps), which
+sign-off, one corner at a time, has not judged yet. Neither the hold miss
+nor the SRAM clock slew was traced before landing.
+
 The netlist against the RTL
 ---------------------------
 
@@ -123,4 +171,17 @@ pointed at a copy of ``5_1_grt.odb``:
 
 The scan shift simulation was not run, since it would have run beside the
 detailed router, which held 44 GB of the machine's 47.
+
+The picture ``runs/images/final-8.png`` is the routed database before the
+ECO, M3 to M7 (``scripts/layout_image.tcl`` with ``LAYOUT_ROUTED=1``, run
+with ``QT_QPA_PLATFORM=offscreen``).
+
+Not done
+--------
+
+Fill, the final report, the GDS, the sign-off run, the hand-off views and
+our own checks on the final database. The whole ``make signoff`` takes
+about seven hours on this machine (synthesis to global route 1 h 53 min,
+detailed routing 3 h 7 min, then about 20 minutes to the GDS and about 45
+for the sign-off run), more than a session allows before it must land.
 

@@ -10,7 +10,7 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-5, M3 to M7](runs/images/final-5.png)
+![Routed layout of final-8 after detailed routing, before its ECO, M3 to M7](runs/images/final-8.png)
 
 The design is **not signed off**. It has been taken to a routed GDS at full
 size with every unit and all ten SRAMs, and the whole sign-off run has been
@@ -33,8 +33,13 @@ The 32x32 interval falls from 409 to 307 cycles and the dependent 4x4 from
 is `make signoff` from an empty build on commit 0e1daf8, whose RTL is that
 of 01d8b3f: it met both margins at global routing (setup +3.8 ps, TNS 0,
 hold +9.9 ps, no overflow), and the sign-off command's `rtl` check, run
-alone on its tree-stage database, passes. Its detailed routing had not ended at this commit. So the layout
-figures below still come from final-7, whose RTL is that of 08693d5.
+alone on its tree-stage database, passes. Its detailed routing ended with
+no violation after every round (3 h 7 min), and the swap ECO read setup
++11.0 ps but hold -14.5 ps and an SRAM clock pin at 448.9 ps of slew; the
+run had not reached the GDS when the session had to land, so no sign-off
+run has been made on it. The picture above is its routed database. The
+sign-off figures below still come from final-7, whose RTL is that of
+08693d5.
 
 ## Targets and results
 
@@ -93,12 +98,17 @@ Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) un
 * The head RTL has not been signed off on a routed database. final-8 met
   both margins at global routing (setup +3.8 ps, TNS 0, hold +9.9 ps, no
   overflow), with hold below the repair's 15 ps margin after 7,066 hold
-  buffers at the tree stage; its detailed routing had not ended at this commit, and
-  no GDS or sign-off run has been made on it.
+  buffers at the tree stage; its detailed routing ended clean, but the swap ECO's
+  own timing reads hold -14.5 ps and a slew of 448.9 ps at the clock pin
+  of `u_line_buf[2]`'s SRAM, neither traced yet, and no GDS or sign-off run
+  has been made on it (`runs/final-8.rst`). The whole `make signoff` takes
+  about seven hours on this machine, longer than a session may run before
+  it lands.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* Detailed routing needs about 55 GB of memory and swap together; on this
-  47 GB machine a 40 GB swap file was added by hand for final-5.
+* Detailed routing needs about 55 GB of memory and swap together; on these
+  47 GB machines a 40 GB swap file under `/var/cache` was added by hand for
+  final-5 and again for final-8 (router peak 47.8 GB, up to 4 GB of swap).
 
 `signoff/pending` lists each open item with its figure.
 
@@ -128,7 +138,8 @@ swap together (final-5).
 From an empty build the stages took 9 minutes for synthesis, 6 for the
 floorplan, 43 for placement, 30 for the tree and 35 for global routing on
 final-8 (14 threads; grt-9's took 5, 3, 29, 26 and 24 minutes on the
-machine before this one); detailed routing took about 150 minutes on final-5. Fill, the final report
+machine before this one); detailed routing took 187 minutes
+(final-8). Fill, the final report
 and GDS took 11 minutes and the sign-off run about 34 with `-j 12` on
 final-5. `make signoff` runs the sign-off command with `--record`, whose
 `record` check compares the run's figures with `runs/signoff.csv`.
