@@ -11,9 +11,9 @@ started again from nothing. Every figure the two attempts share up to the
 end of global routing came out the same, since the thread count was the
 same (14).
 
-Detailed routing ended with no violation after 3 h 7 min. The swap ECO
-followed, and fill, the final report and the GDS were running when the
-session had to land, so the sign-off run did not start: there is no
+Detailed routing ended with no violation after 3 h 7 min. The swap ECO,
+fill and the flow's final report followed; the GDS merge was running when
+the session had to land, so the sign-off run did not start: there is no
 GDS, sign-off verdict or own check on a final database of final-8.
 
 Results up to global routing
@@ -129,8 +129,15 @@ these). The SRAM clock pin is on the register tree, and no swap reaches it.
 The ECO session loads both corners and reads its one SPEF for both, so its
 ``worst slack min`` of -14.5 ps is a hold miss on the routed database by
 the flow's own reading (global route had met hold at +9.9 ps), which
-sign-off, one corner at a time, has not judged yet. Neither the hold miss
-nor the SRAM clock slew was traced before landing.
+sign-off, one corner at a time, has not judged yet. The flow's final
+report (``6_finish.rpt``, written after fill) gives the same figures,
+setup +11.03 ps and TNS 0, and names the hold path: a scan hop at the
+slow corner from the port register ``u_xbus_pipe/stage1[7]``, clocked
+early from ``port_clknet_8`` (361 ps), into the scan input of
+``u_predictor/u_transpose/g_bank[0].u_xpose_bank/rdata[11]``, whose clock
+comes through the delay buffers of the other branch of the tree. That hop
+is live in the shift mode, where sign-off will judge it. The SRAM clock
+slew was not traced before landing.
 
 The netlist against the RTL
 ---------------------------
@@ -179,8 +186,8 @@ with ``QT_QPA_PLATFORM=offscreen``).
 Not done
 --------
 
-Fill, the final report, the GDS, the sign-off run, the hand-off views and
-our own checks on the final database. The whole ``make signoff`` takes
+The GDS, the sign-off run, the hand-off views and our own checks on the
+final database. The whole ``make signoff`` takes
 about seven hours on this machine (synthesis to global route 1 h 53 min,
 detailed routing 3 h 7 min, then about 20 minutes to the GDS and about 45
 for the sign-off run), more than a session allows before it must land.

@@ -35,8 +35,10 @@ of 01d8b3f: it met both margins at global routing (setup +3.8 ps, TNS 0,
 hold +9.9 ps, no overflow), and the sign-off command's `rtl` check, run
 alone on its tree-stage database, passes. Its detailed routing ended with
 no violation after every round (3 h 7 min), and the swap ECO read setup
-+11.0 ps but hold -14.5 ps and an SRAM clock pin at 448.9 ps of slew; the
-run had not reached the GDS when the session had to land, so no sign-off
++11.0 ps but hold -14.5 ps (a scan hop out of an early-clocked port
+register, at the slow corner, by the flow's final report) and an SRAM clock
+pin at 448.9 ps of slew; the run had not written its GDS when the session
+had to land, so no sign-off
 run has been made on it. The picture above is its routed database. The
 sign-off figures below still come from final-7, whose RTL is that of
 08693d5.
