@@ -119,9 +119,11 @@ grt-9      5bec2d3  global route    +5.3      0         +15.0 ps  0             
                                                         buffers)
 final-8    0e1daf8  every detailed  +3.8 (GR  0 (GR     +9.9 at   0              0 router 141,888   293.2 x 195.5 um,
            (RTL of  route round,    repair);  repair)   GR; -14.5 (1,271,096 um)  markers  (after             52.3% (GR)
-           01d8b3f) swap ECO; GDS   +11.0               (ECO                              GR)
-                    and sign-off    (ECO                session)
-                    not reached     session)
+           01d8b3f) swap ECO, GDS;  +11.0               (ECO                              GR)
+                    sign-off        (ECO                session);
+                    stopped after   session)            -14.5 at
+                    17 checks                           SS (sign-
+                                                        off)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:

@@ -12,9 +12,13 @@ end of global routing came out the same, since the thread count was the
 same (14).
 
 Detailed routing ended with no violation after 3 h 7 min. The swap ECO,
-fill and the flow's final report followed; the GDS merge was running when
-the session had to land, so the sign-off run did not start: there is no
-GDS, sign-off verdict or own check on a final database of final-8.
+fill, the final report and the GDS followed (6_final.gds at 07:12), and the
+sign-off run (``signoff run signoff/gandera_ipr.toml -j 14 --record``) had
+judged 17 of its checks (15 pass, slack and electrical fail) and set
+three aside when the session had to land, about 17 minutes in; it gave
+no verdict, and our own checks and the hand-off views on the final
+database did not run. The checks it gave are listed under "Sign-off, in
+part".
 
 Results up to global routing
 ----------------------------
@@ -183,10 +187,43 @@ The picture ``runs/images/final-8.png`` is the routed database before the
 ECO, M3 to M7 (``scripts/layout_image.tcl`` with ``LAYOUT_ROUTED=1``, run
 with ``QT_QPA_PLATFORM=offscreen``).
 
+Sign-off, in part
+-----------------
+
+The sign-off run on the final database, stopped at landing after these
+checks (the project's pending file at 1502874):
+
+============ ===============================================================
+Check        final-8
+============ ===============================================================
+slack        setup passes in both modes at every corner; hold fails on one
+             endpoint of 36,234, the scan hop from ``u_xbus_pipe/stage1[7]``
+             to the scan input of
+             ``u_predictor/u_transpose/g_bank[0].u_xpose_bank/rdata[11]``:
+             -14.5 ps at SS, -4.6 ps at TT, -2.9 ps at FF, in func and in
+             shift (30 of 36 items pass)
+electrical   fails: slew over 320 ps on 32 pins at SS, 33 at TT and 71 at
+             FF, the worst the ``u_predictor/g_plane[1].u_ref_regfile``
+             inputs ``_11927_/A`` and ``_11928_/A1`` (339.8 ps at SS,
+             369.5 ps at FF), in both modes; and ``scan_in[14]`` meets
+             logic with no buffer between (6 of 13 items pass)
+passed       lock, size, placement, design, structure, bench (15 items),
+             grid, equiv, coverage, crossings, mutants (the same two
+             survivors), parasitics, corners, lvs, macros
+n/a          rebuilt, frozen, antenna (the kit has no antenna rules)
+not reached  gatesim, rtl, routing, drc, power, ir, clocks, sdc,
+             constrained, exceptions, levels, goals, faults, record
+============ ===============================================================
+
+The slew misses are the inputs that the swap ECO's report listed at about
+347 ps (its 11 slew swaps did not bring them under), and final-7 passed
+electrical, so they and the unbuffered scan input came with the new tree
+stage and netlist; not traced.
+
 Not done
 --------
 
-The GDS, the sign-off run, the hand-off views and our own checks on the
+The rest of the sign-off run, the hand-off views and our own checks on the
 final database. The whole ``make signoff`` takes
 about seven hours on this machine (synthesis to global route 1 h 53 min,
 detailed routing 3 h 7 min, then about 20 minutes to the GDS and about 45

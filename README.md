@@ -34,13 +34,15 @@ is `make signoff` from an empty build on commit 0e1daf8, whose RTL is that
 of 01d8b3f: it met both margins at global routing (setup +3.8 ps, TNS 0,
 hold +9.9 ps, no overflow), and the sign-off command's `rtl` check, run
 alone on its tree-stage database, passes. Its detailed routing ended with
-no violation after every round (3 h 7 min), and the swap ECO read setup
-+11.0 ps but hold -14.5 ps (a scan hop out of an early-clocked port
-register, at the slow corner, by the flow's final report) and an SRAM clock
-pin at 448.9 ps of slew; the run had not written its GDS when the session
-had to land, so no sign-off
-run has been made on it. The picture above is its routed database. The
-sign-off figures below still come from final-7, whose RTL is that of
+no violation after every round (3 h 7 min), and it reached the GDS; its
+sign-off run had judged 17 checks when the session had to land, with no
+verdict: setup passes, but hold misses on one scan hop out of an
+early-clocked port register (-14.5 ps at SS, -2.9 ps at FF) and slew on
+32 to 71 pins, the worst in a plane 1 reference file (339.8 ps at SS
+against 320),
+and `scan_in[14]` meets logic unbuffered; lock, bench, coverage, mutants,
+equiv, lvs and eight more pass. The picture above is its routed database.
+The sign-off figures below still come from final-7, whose RTL is that of
 08693d5.
 
 ## Targets and results
@@ -100,12 +102,14 @@ Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) un
 * The head RTL has not been signed off on a routed database. final-8 met
   both margins at global routing (setup +3.8 ps, TNS 0, hold +9.9 ps, no
   overflow), with hold below the repair's 15 ps margin after 7,066 hold
-  buffers at the tree stage; its detailed routing ended clean, but the swap ECO's
-  own timing reads hold -14.5 ps and a slew of 448.9 ps at the clock pin
-  of `u_line_buf[2]`'s SRAM, neither traced yet, and no GDS or sign-off run
-  has been made on it (`runs/final-8.rst`). The whole `make signoff` takes
-  about seven hours on this machine, longer than a session may run before
-  it lands.
+  buffers at the tree stage; its detailed routing ended clean and the GDS was
+  written, but its sign-off run, stopped at landing after 17 checks, fails
+  slack (hold on one scan hop, -14.5 ps at SS) and electrical (slew, the worst at a
+  plane 1 reference file's inputs; `scan_in[14]` unbuffered); the ECO's
+  own report also shows 448.9 ps of slew at the clock pin of
+  `u_line_buf[2]`'s SRAM. None traced yet (`runs/final-8.rst`). The whole
+  `make signoff` takes about seven hours on this machine, longer than a
+  session may run before it lands.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
 * Detailed routing needs about 55 GB of memory and swap together; on these
