@@ -12,13 +12,15 @@ end of global routing came out the same, since the thread count was the
 same (14).
 
 Detailed routing ended with no violation after 3 h 7 min. The swap ECO,
-fill, the final report and the GDS followed (6_final.gds at 07:12), and the
-sign-off run (``signoff run signoff/gandera_ipr.toml -j 14 --record``) had
-judged 17 of its checks (15 pass, slack and electrical fail) and set
-three aside when the session had to land, about 17 minutes in; it gave
-no verdict, and our own checks and the hand-off views on the final
-database did not run. The checks it gave are listed under "Sign-off, in
-part".
+fill, the final report and the GDS followed (6_final.gds at 07:12). The
+sign-off run started then was stopped at landing after 17 checks; in the
+next session the same database was judged whole by ``make signoff
+NUM_CORES=12`` in the same build (every stage's inputs unchanged, so it went
+straight to ``signoff run signoff/gandera_ipr.toml -j 12 --record``, our own
+checks on the final database and the hand-off views). The result is under
+"Sign-off": SIGNOFF FAIL on slack (one hold hop), electrical (slew on three
+nets and one unbuffered scan input) and clocks (a pending row with nothing
+left under it); 24 checks pass.
 
 Results up to global routing
 ----------------------------
@@ -187,45 +189,94 @@ The picture ``runs/images/final-8.png`` is the routed database before the
 ECO, M3 to M7 (``scripts/layout_image.tcl`` with ``LAYOUT_ROUTED=1``, run
 with ``QT_QPA_PLATFORM=offscreen``).
 
-Sign-off, in part
------------------
+Sign-off
+--------
 
-The sign-off run on the final database, stopped at landing after these
-checks (the project's pending file at 1502874):
+``make signoff NUM_CORES=12`` at commit 9f9adb1 (the project's pending file
+of that commit), on the final database above. The sign-off run took 3,453 s
+and ended ``SIGNOFF FAIL gandera_ipr (not signed off): 24 passed; failed:
+slack, clocks, electrical; open: goals``. Its figures are in
+``runs/signoff.csv``.
 
 ============ ===============================================================
 Check        final-8
 ============ ===============================================================
-slack        setup passes in both modes at every corner; hold fails on one
-             endpoint of 36,234, the scan hop from ``u_xbus_pipe/stage1[7]``
-             to the scan input of
+slack        setup passes in both modes at every corner (+11.0 ps at SS,
+             ``u_residual_path/stage1_carry[2][55]`` to ``rsd_data[97]``);
+             hold fails on one endpoint of 36,234, the scan hop from
+             ``u_xbus_pipe/stage1[7]`` to the scan input of
              ``u_predictor/u_transpose/g_bank[0].u_xpose_bank/rdata[11]``:
              -14.5 ps at SS, -4.6 ps at TT, -2.9 ps at FF, in func and in
              shift (30 of 36 items pass)
 electrical   fails: slew over 320 ps on 32 pins at SS, 33 at TT and 71 at
-             FF, the worst the ``u_predictor/g_plane[1].u_ref_regfile``
-             inputs ``_11927_/A`` and ``_11928_/A1`` (339.8 ps at SS,
-             369.5 ps at FF), in both modes; and ``scan_in[14]`` meets
-             logic with no buffer between (6 of 13 items pass)
-passed       lock, size, placement, design, structure, bench (15 items),
-             grid, equiv, coverage, crossings, mutants (the same two
-             survivors), parasitics, corners, lvs, macros
-n/a          rebuilt, frozen, antenna (the kit has no antenna rules)
-not reached  gatesim, rtl, routing, drc, power, ir, clocks, sdc,
-             constrained, exceptions, levels, goals, faults, record
+             FF, in both modes. At SS and TT they are inputs of
+             ``u_predictor/g_plane[1].u_ref_regfile`` (the worst
+             ``_11927_/A``, 339.8 ps at SS, 369.5 ps at FF); at FF 32 inputs
+             of ``u_tu_sequencer/u_neighbour_store`` join them (up to
+             331.2 ps). And ``scan_in[14]`` meets logic with no buffer
+             between (6 of 13 items pass; capacitance passes, at most
+             18.3 of 23.0 fF)
+clocks       every measured item passes: port-register skew 46.9 ps at SS
+             against 47.05 (0 of 963 over; 33.3 ps at TT, 26.0 ps at FF),
+             clock slew at TT 54.5 ps against 60 (0 of 17,409 pins over).
+             It fails only because the pending row ``gandera_ipr:clocks``
+             has nothing left under it; the row is removed
+goals        open under its two pending rows (307 and 33 cycles)
+passed       lock, size (120,410 cells by sign-off's count, buffers and
+             ties aside, at most 144,000), placement, design, structure,
+             bench (15 items), grid, equiv, coverage, crossings, mutants (the
+             same two survivors), lvs, macros, parasitics, corners, gatesim
+             (24 runs, synthesized and final netlists), power (83.86 mW at TT
+             on the workload), drc (no marker beyond the stock classes, 120
+             of 600 windows), rtl (199 of 54,550 compare points on 20,000
+             random cycles, the rest proved), ir (1.060% on VDD, 1.023% on
+             VSS), exceptions, constrained, sdc, routing (no violation,
+             short or open; no net above M7)
+n/a          rebuilt, frozen, antenna (the kit has no antenna rules),
+             levels, faults, record (18 figures written)
 ============ ===============================================================
 
-The slew misses are the inputs that the swap ECO's report listed at about
-347 ps (its 11 slew swaps did not bring them under), and final-7 passed
-electrical, so they and the unbuffered scan input came with the new tree
-stage and netlist; not traced.
+The slew misses are inputs that the swap ECO's report listed at about
+347 ps; its 11 slew swaps did not bring them under, since their drivers
+were SLVT BUFx10 and INVx11 cells already. The ECO of the next run
+(final-9) reads the nets: each has 49 to 113 loads, and the slew grows
+along the wire, not at the driver (``net15249`` has 83 loads over 32 x 7
+um; at SS its BUFx10 switches with 41 ps at its output, and the far loads
+see 340 ps). The unbuffered ``scan_in[14]`` drives the scan input of
+``u_tu_sequencer/u_line_buffer/u_line_buf[2]/read_issued`` over 43 fF of
+wire; the scan restitch moved that chain's first flop onto the port.
 
-Not done
---------
+The clock pin of ``u_line_buf[2]``'s SRAM, which the ECO session's own
+report puts at 442.7 ps of slew (``sram_clkbuf_8``, a BUFx8 beside the
+tree, drives 131 um of wire to it), is not judged by sign-off's clocks check
+(its slew item counts the 17,409 register clock pins) nor by its
+electrical slew item; it is noted here and not repaired.
 
-The rest of the sign-off run, the hand-off views and our own checks on the
-final database. The whole ``make signoff`` takes
-about seven hours on this machine (synthesis to global route 1 h 53 min,
-detailed routing 3 h 7 min, then about 20 minutes to the GDS and about 45
-for the sign-off run), more than a session allows before it must land.
+Own checks on the final database
+--------------------------------
 
+Run by the same ``make signoff`` on ``6_final.odb``:
+
+* ``check``: every item passes, supplies included (0 supply pins
+  unconnected): utilization 52.3%, core 293.22 x 195.48 um at 1.500, 975
+  ports on their sides, 16 chains of 1,088 and 1,089 flops with all 17,409
+  scan flops chained, signals on M2 to M7.
+* ``cells``: 141,888 cells without taps and fill, 21,845 SLVT (15.4%):
+  passes.
+* ``xcheck``: passes.
+* ``scan``: the shift simulation flushes every one of the 16 chains of the
+  final netlist as traced (chain 0 inverted, 1,088 to 1,089 flops, all
+  17,409 scan flops on a chain): passes, 67 s.
+* ``clocks``: 94.5% of 17,409 flops behind a gate; input registers clocked
+  at 397.9 to 457.2 ps, output registers at 410.1 to 441.9 ps (the
+  script's own parasitics at SS): passes.
+
+The hand-off views were written (``make handoff``, 329 s).
+
+Stage times
+-----------
+
+On this machine the whole ``make signoff`` from an empty build takes about
+eight hours: synthesis to global route 1 h 53 min, detailed routing
+3 h 7 min, the swap ECO and fill 4 min, final report and GDS 16 min, the
+sign-off run 58 min, own checks and hand-off about 12 min.

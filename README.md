@@ -12,109 +12,95 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 
 ![Routed layout of final-8 after detailed routing, before its ECO, M3 to M7](runs/images/final-8.png)
 
-The design is **not signed off**. It has been taken to a routed GDS at full
-size with every unit and all ten SRAMs, and the whole sign-off run has been
-made on it in both modes (final-7, `runs/final-5.rst`: every detailed-route
-round on the database of commit 08693d5, then the SLVT swap ECO of
-`flow/eco_swap.tcl` with `flow/eco_extract.tcl`): SIGNOFF OPEN once the
-electrical row is removed. Setup and hold, slew and capacitance, routing,
-DRC and LVS pass. The remaining failures stand under their rows in
-`signoff/pending`: the clock tree's port-register skew and clock slew and
-both throughput goals; the RTL check's register matching failed there too,
-and now passes on the new netlist (below).
+The design is **not signed off**. final-8 (`runs/final-8.rst`) is `make
+signoff` from an empty build on commit 0e1daf8, whose RTL is that of
+01d8b3f, the head RTL: the throughput architecture of `runs/synth-3.rst`
+(design review rows R11 and R12) with the synthesis and tree-stage changes
+of `runs/synth-2.rst` and `runs/cts-7-trial.rst`. It was taken to a routed
+GDS at full size with every unit and all ten SRAMs (detailed routing clean
+after every round, 3 h 7 min) and judged whole by the sign-off command in
+both modes: SIGNOFF FAIL, with 24 checks passing. It fails
 
-Commits after 08693d5 change synthesis, the RTL and the tree stage
-(`runs/synth-2.rst`, `runs/cts-7-trial.rst`), and then the architecture
-for throughput: the next TU is filled and issued while the one before is
-still predicted, and the reference array goes into the entries the TU
-before does not read (`runs/synth-3.rst`, design review rows R11 and R12).
-The 32x32 interval falls from 409 to 307 cycles and the dependent 4x4 from
-36 to 33, both still short of their targets. final-8 (`runs/final-8.rst`)
-is `make signoff` from an empty build on commit 0e1daf8, whose RTL is that
-of 01d8b3f: it met both margins at global routing (setup +3.8 ps, TNS 0,
-hold +9.9 ps, no overflow), and the sign-off command's `rtl` check, run
-alone on its tree-stage database, passes. Its detailed routing ended with
-no violation after every round (3 h 7 min), and it reached the GDS; its
-sign-off run had judged 17 checks when the session had to land, with no
-verdict: setup passes, but hold misses on one scan hop out of an
-early-clocked port register (-14.5 ps at SS, -2.9 ps at FF) and slew on
-32 to 71 pins, the worst in a plane 1 reference file (339.8 ps at SS
-against 320),
-and `scan_in[14]` meets logic unbuffered; lock, bench, coverage, mutants,
-equiv, lvs and eight more pass. The picture above is its routed database.
-The sign-off figures below still come from final-7, whose RTL is that of
-08693d5.
+* slack, on one hold endpoint of 36,234: the scan hop from the
+  early-clocked port register `u_xbus_pipe/stage1[7]` to a transpose bank
+  register's scan input, -14.5 ps at SS, -4.6 ps at TT, -2.9 ps at FF;
+  setup passes (+11.0 ps at SS);
+* electrical, on slew over 320 ps at 32, 33 and 71 pins (SS, TT, FF) of
+  three high-fanout nets in a plane 1 reference file and a neighbour
+  store, and on `scan_in[14]`, which meets a scan flop with no buffer;
+* clocks, only because its pending row had nothing left under it: the
+  port-register skew (46.9 ps at SS against 47.05) and the clock slew at
+  TT (54.5 ps against 60) now pass, so that row is removed.
+
+Equivalence, the netlist against the RTL (`rtl`), the gate-level bench on
+the synthesized and final netlists, routing, DRC, LVS, power and IR drop
+pass, and both throughput goals stay open under their pending rows. Our own
+checks pass on the final database. An ECO stage on the routed database for
+the hold and slew failures is being written and has not yet given a routed
+result.
 
 ## Targets and results
 
-Figures are from the sign-off run on final-7 (commit d8a2ff0, RTL of 08693d5) unless another run is named; final-5 is the same routing without the swap ECO, and our own checks ran on final-5 only. The bench figures come from the RTL at the head of the repository.
+Figures are from final-8 (`make signoff` at commit 9f9adb1 on the build of
+commit 0e1daf8, RTL of 01d8b3f) unless another run is named. The bench
+figures come from the RTL at the head of the repository.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | +10.5 ps (+2.7 ps on final-5 before the swap ECO) | final-7 |
-| Hold | >= 0 with 8 ps uncertainty | passes at SS, TT and FF, worst +2.2 ps at FF | final-7 |
-| Scan shift at 200 MHz | setup and hold >= 0 | passes | final-7 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs); on final-7 the 11 runs of its time passed on the RTL, the synthesized and the final netlist | bench at 01d8b3f; final-7 |
-| Equivalence, final to synthesized | every register | every register equal | final-7 |
-| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes on the tree-stage database of final-8; 197 of 54,550 compare points rest on 20,000 random cycles, the rest proved (final-7 failed with 1,182 of 17,689 registers) | final-8 tree stage, `signoff run --only rtl` |
+| Clock, func at SS | 941 ps, WNS >= 0 | +11.0 ps (-3.5 ps before the swap ECO, by the ECO session's own timing) | final-8 |
+| Hold | >= 0 with 8 ps uncertainty | fails on 1 of 36,234 endpoints, a scan hop: -14.5 ps at SS, -4.6 ps at TT, -2.9 ps at FF | final-8 |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup passes; hold fails on the same hop | final-8 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs), and on the synthesized and the final netlist (gatesim, 24 runs) | bench at 01d8b3f; final-8 |
+| Equivalence, final to synthesized | every register | every register equal | final-8 |
+| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 54,550 compare points rest on 20,000 random cycles, the rest proved | final-8 |
 | Coverage | 90% of lines and branches | 99.9% lines (1,498 of 1,500), 99.7% branches (598 of 600) | bench at 01d8b3f |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 01d8b3f |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 01d8b3f, final-8 |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 307 (256 where both arrays fit in a reference file) | bench, 30481e5 |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33 | bench, 35bf669 |
-| Cells | about 48,000 (planned 96,000) | 126,219 synthesized, 138,189 placed at the end without taps and fill (116,655 logic cells by sign-off's count) on final-7; 130,237 synthesized and 141,888 after global routing on final-8 | final-7; final-8 (`make cells` on its global-route database) |
-| Outline | east-west 1.5 x north-south, 50% start | 290.0 x 193.3 um core, 52.8% at the end (cells and macros) | final-5, floorplan check |
-| Scan | 16 balanced chains | 16 chains of 1,084 flops, shift simulation passes on the final database | final-5, scan check |
-| Clock gating | throughout | 94.9% of 17,344 flops behind a gate on final-5; 94.5% of 17,409 after global routing on final-8 | final-5, final-8, clock report |
-| Port-register skew | sign-off's limit 47.1 ps | 108.2 ps at SS (59 of 971 over), 79.4 ps at TT, 63.9 ps at FF | final-7 |
-| Clock slew at TT | at most 60 ps | 115.2 ps, 48 pins over | final-7 |
-| Slew and capacitance | Liberty and SDC limits | pass at every corner (final-5 had one scan input at 325.7 ps at SS) | final-7 |
-| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-5, floorplan check |
-| Detailed route | no marker | no marker, short or open after round 6 | final-7 |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes | final-7 |
-| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-7 |
-| SLVT share | at most 28% of cells | 13.9% on final-5; final-7 has 22 more SLVT cells (19,247); 15.4% after global routing on final-8 | final-5, final-8, cell count |
+| Cells | about 48,000 (planned 96,000) | 130,237 synthesized, 141,888 placed at the end without taps and fill (120,410 by sign-off's count, buffers and ties aside, within its 144,000) | final-8, `make cells` |
+| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.3% at the end (cells and macros) | final-8, floorplan check |
+| Scan | 16 balanced chains | 16 chains of 1,088 and 1,089 flops; the shift simulation flushes every chain of the final netlist | final-8, scan check |
+| Clock gating | throughout | 94.5% of 17,409 flops behind a gate | final-8, clock report |
+| Port-register skew | sign-off's limit 47.05 ps | 46.9 ps at SS (0 of 963 over), 33.3 ps at TT, 26.0 ps at FF | final-8 |
+| Clock slew at TT | at most 60 ps | 54.5 ps, 0 of 17,409 register clock pins over | final-8 |
+| Slew and capacitance | Liberty and SDC limits | slew fails on 32, 33 and 71 pins at SS, TT and FF (worst 339.8 ps at SS, 369.5 ps at FF, against 320); capacitance passes; `scan_in[14]` unbuffered | final-8 |
+| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-8, floorplan check |
+| Detailed route | no marker | no marker, short or open after round 6 | final-8 |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes (120 of 600 windows) | final-8 |
+| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-8 |
+| SLVT share | at most 28% of cells | 15.4% (21,845 of 141,888) | final-8, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL | xcheck |
-| Static IR drop | 3% per rail | 1.015% on VDD, 0.999% on VSS | final-7 |
-| Power | on the workload | 81.41 mW at TT in func | final-7 |
+| Static IR drop | 3% per rail | 1.060% on VDD, 1.023% on VSS | final-8 |
+| Power | on the workload | 83.86 mW at TT in func | final-8 |
 
 ## What is open
 
-* Clock tree. On final-5 the port-register skew fails with 59 of 971
-  registers over at SS and the clock slew with 48 pins at TT, about as on
-  final-3, so routing to the end did not change them. The late port
-  registers are scan chain ends behind clock gates (the worst a plane 0
-  reference file entry), and the early ones are registers on port buffers
-  in `u_xbus_pipe`. The tree-stage changes after 08693d5 put the chain ends
-  on ungated flops and move far leaf drivers onto their sinks
-  (`runs/cts-7-trial.rst`, judged at the tree stage only); the early
-  registers on port buffers and the clock slew of the residual buffers'
-  capture registers are not answered yet.
-* rtl: 1,182 registers' next states differed from the RTL on final-5 and
-  final-7, from synthesis, which renumbered and moved register-array flops
-  and folded constant flops that have no reset. After the changes of
-  `runs/synth-2.rst` the check passes on final-8's tree-stage database
-  (its `gandera_ipr:rtl` row is removed); it has not run on a final
-  database of the new netlist.
+* Hold, slew and one port buffer on final-8 (above). The hold hop leaves a
+  port register that `port_clock` clocks early (361 ps at SS, from
+  `port_clknet_8`) for a flop behind a gate on the other branch of the
+  tree (470 ps); the scan restitch should not make such hops, and that
+  needs a tree-stage change and a full run. The slew misses lie along the
+  wires of three nets with 49 to 113 loads whose drivers are already the
+  largest SLVT buffers, so the swap ECO cannot mend them. An ECO stage
+  that puts delay cells at the hold endpoints within 10 ps, splits those
+  nets, buffers `scan_in[14]` and routes the changed nets again is being
+  written; it has no routed result yet.
+* The clock pin of `u_line_buf[2]`'s SRAM sees 442.7 ps of slew by the ECO
+  session's own timing (131 um of wire from its buffer beside the tree).
+  Sign-off's clocks check counts register clock pins only and its slew item
+  does not name it; not repaired, since a repeater there moves the SRAM's
+  latency that the tree's repair balanced.
 * Throughput, size and dependent latency. Both bench figures miss their
   goals (307 and 33 cycles against 256 and 14), the cell count is nearly
-  three times the estimate (141,888 after global route on final-8), and
-  dependent TUs take 49 to 128 cycles from 8x8 up against the plan's 10.
-* The head RTL has not been signed off on a routed database. final-8 met
-  both margins at global routing (setup +3.8 ps, TNS 0, hold +9.9 ps, no
-  overflow), with hold below the repair's 15 ps margin after 7,066 hold
-  buffers at the tree stage; its detailed routing ended clean and the GDS was
-  written, but its sign-off run, stopped at landing after 17 checks, fails
-  slack (hold on one scan hop, -14.5 ps at SS) and electrical (slew, the worst at a
-  plane 1 reference file's inputs; `scan_in[14]` unbuffered); the ECO's
-  own report also shows 448.9 ps of slew at the clock pin of
-  `u_line_buf[2]`'s SRAM. None traced yet (`runs/final-8.rst`). The whole
-  `make signoff` takes about seven hours on this machine, longer than a
-  session may run before it lands.
+  three times the estimate (141,888 placed on final-8), and dependent TUs
+  take 49 to 128 cycles from 8x8 up against the plan's 10.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* Detailed routing needs about 55 GB of memory and swap together; on these
-  47 GB machines a 40 GB swap file under `/var/cache` was added by hand for
-  final-5 and again for final-8 (router peak 47.8 GB, up to 4 GB of swap).
+* The whole `make signoff` from an empty build takes about eight hours on
+  this machine, longer than a session may run before it lands. Detailed
+  routing needs about 55 GB of memory and swap together; on these 47 GB
+  machines a 40 GB swap file under `/var/cache` was added by hand (router
+  peak 47.8 GB on final-8, up to 4 GB of swap).
 
 `signoff/pending` lists each open item with its figure.
 
@@ -144,10 +130,9 @@ swap together (final-5).
 From an empty build the stages took 9 minutes for synthesis, 6 for the
 floorplan, 43 for placement, 30 for the tree and 35 for global routing on
 final-8 (14 threads; grt-9's took 5, 3, 29, 26 and 24 minutes on the
-machine before this one); detailed routing took 187 minutes
-(final-8). Fill, the final report
-and GDS took 11 minutes and the sign-off run about 34 with `-j 12` on
-final-5. `make signoff` runs the sign-off command with `--record`, whose
+machine before this one); detailed routing took 187 minutes, the swap ECO
+and fill 4, the final report and GDS 16, the sign-off run 58 with `-j 12`,
+and our own checks and the hand-off views about 12 (final-8). `make signoff` runs the sign-off command with `--record`, whose
 `record` check compares the run's figures with `runs/signoff.csv`.
 `runs/signoff.csv` holds the main figures of the last full run, written by
 `signoff run signoff/gandera_ipr.toml --record`.
