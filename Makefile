@@ -100,21 +100,30 @@ route: drt1
 # cells SLVT where setup or slew is short (flow/eco_swap.tcl) and needs no
 # new routing; its parasitics come from a session of its own
 # (flow/eco_extract.tcl), since extraction re-encodes the wires of the
-# database it reads. ECO=0 takes the routed database as it is. ECO=1 runs the
-# full repair (flow/eco.tcl), whose own detailed route starts from routed
-# wires as the continuation does.
+# database it reads. ECO=fix follows the swaps with delay cells at the hold
+# misses, buffers on the nets whose slew is short and at a bare input port
+# (flow/eco_fix.tcl), and routes the changed nets again; on final-8's
+# database its detailed route stopped twice in its first round (DRT-1231 on
+# a scan enable pin that no edit touched), so it is not the default yet.
+# ECO=0 takes the routed database as it is. ECO=1 runs the full repair
+# (flow/eco.tcl), whose own detailed route starts from routed wires as the
+# continuation does.
 ECO ?= swap
+SWAP_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap
 ifeq ($(ECO),1)
 ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 else ifeq ($(ECO),swap)
-ECO_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap
+ECO_STEP = $(SWAP_STEP)
+else ifeq ($(ECO),fix)
+ECO_STEP = $(SWAP_STEP) ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_2_route_swap.odb && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix
 else
 ECO_STEP = cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
 endif
 
 eco: route
-	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
+	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
 	  $(ECO_STEP) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco

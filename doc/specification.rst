@@ -365,7 +365,9 @@ them cts-2's hold repair inserted 12,149 buffers and stood at -86 ps; with
 them cts-3's inserted 9,815 and left one scan input at -68 ps, with the
 total shortfall at -0.13 ns against -18.3 ns. The repairs after global
 routing (``flow/post_global_route.tcl``, hold to 5 ps) and on the routed
-database (``flow/eco.tcl``) free them too.
+database (``flow/eco.tcl``, and ``flow/eco_fix.tcl``, which puts one
+``HB2xp67`` in front of each endpoint whose hold slack is under 10 ps at
+either corner) free them too.
 
 The register branch starts behind a chain of seven delay buffers (about
 190 ps at SS) that the tree builder sizes from its estimate of the gated

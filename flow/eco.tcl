@@ -14,6 +14,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source $::env(FLOW_SCRIPTS)/upper_layer_rc.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
@@ -26,42 +27,11 @@ proc extract {} {
   read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 }
 
-proc timing_summary {label} {
-  puts "eco: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance
-}
-
-# Signature of a net: its pins with their cells' masters and places
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins "port [$bterm getName]"
-  }
-  return [lsort $pins]
-}
-
 extract
-timing_summary "before repair"
+eco_timing_summary eco "before repair"
 
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before [$net getName] [net_signature $net]
-}
-set old_insts {}
-foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [[$inst getMaster] getName]
-}
+set before [eco_net_signatures $block]
+set old_insts [eco_inst_masters $block]
 
 # Hold buffers may come from the HB delay cells here; the platform's *xp*
 # pattern bars them from the rest of the flow.
@@ -98,7 +68,7 @@ global_route -start_incremental
 # parasitics (regs_branch.tcl); its changed clock nets are routed again below.
 set ::regs_branch_estimate 0
 source $::env(FLOW_SCRIPTS)/regs_branch.tcl
-timing_summary "after the register branch"
+eco_timing_summary eco "after the register branch"
 
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -108,35 +78,16 @@ foreach round {1 2} {
 }
 
 # Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_place_new $block $old_insts
 
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
+set nets [eco_changed_nets $block $before]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
+set changed [llength $nets]
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells more, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -164,5 +115,5 @@ if {![design_is_routed]} {
 }
 
 extract
-timing_summary "after repair"
+eco_timing_summary eco "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

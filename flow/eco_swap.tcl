@@ -22,6 +22,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/upper_layer_rc.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
@@ -31,14 +32,6 @@ set slew_limit 320.0
 # Parasitics from eco_extract.tcl's session, so that this database is
 # written without extraction
 read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-
-proc timing_summary {label} {
-  puts "eco_swap: $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance
-}
 
 proc vt_counts {} {
   set slvt 0
@@ -54,7 +47,7 @@ proc vt_counts {} {
   return "$slvt SLVT, $lvt LVT"
 }
 
-timing_summary "before the swaps"
+eco_timing_summary eco_swap "before the swaps"
 puts "eco_swap: [vt_counts]"
 
 # Swaps go through odb: repair_timing's vt_swap and replace_cell crashed
@@ -103,22 +96,12 @@ foreach round {1 2 3} {
 # Slew
 # The SDC limit is tightened for the search only, so that pins within the
 # margin are reported as well.
-set search_limit [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
-set_max_transition $search_limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
+lassign [eco_slew_pins $slew_limit $slew_margin] report names
 puts "eco_swap: slew report, first lines:\n[join [lrange [split $report "\n"] 0 12] "\n"]"
 set swapped 0
 set kept {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  }
+foreach name $names {
+  set pin [eco_find_pin $name]
   if {$pin eq ""} {
     lappend kept "$name (a port)"
     continue
@@ -139,9 +122,8 @@ foreach line [split $report "\n"] {
   }
   incr swapped
 }
-set_max_transition $slew_limit [current_design]
 puts "eco_swap: $swapped slew drivers made SLVT, [llength [lsort -unique $kept]] pins left: [lrange [lsort -unique $kept] 0 9]"
 
-timing_summary "after the swaps"
+eco_timing_summary eco_swap "after the swaps"
 puts "eco_swap: [vt_counts]"
 write_db $output

@@ -93,17 +93,17 @@ final-3    7d53038, detailed route  -5.8      -0.0058   +4.3 ps   0             
                     run                                 sign-off)                1,420
                                                                                  LVS
                                                                                  shorts
-final-4    7ce9d66  final-3 with    passes    0         passes    0              GDS       138,189   290.0 x 193.3 um
-                    the SLVT swap   (sign-off)          (sign-off)               misses 24
-                    ECO, sign-off                                                shapes
-                    but routing
-final-5    08693d5  every detailed  +2.7      0         +2.2 ps   0              none:     138,189   290.0 x 193.3 um,
+final-4    7ce9d66  final-3 with    passes    0         passes    0              GDS       138,189  290.0 x 193.3 um
+                    the SLVT swap   (sign-              (sign-                   misses
+                    ECO, sign-off   off)                off)                     24
+                    but routing                                                  shapes
+final-5    08693d5  every detailed  +2.7      0         +2.2 ps   0              none:     138,189  290.0 x 193.3 um,
                     route round,    (sign-off (sign-off (FF,                     router,            53.1%
                     GDS, full       at SS)    at SS)    sign-off)                DRC and
                     sign-off run                                                 LVS pass
-final-7    d8a2ff0  final-5 with    +10.5     0         +2.2 ps   0              none      138,189   290.0 x 193.3 um,
-                    the swap ECO,   (sign-off)          (sign-off)                                  53.1%
-                    full sign-off
+final-7    d8a2ff0  final-5 with    +10.5     0         +2.2 ps   0              none      138,189  290.0 x 193.3 um,
+                    the swap ECO,   (sign-              (sign-                                      53.1%
+                    full sign-off   off)                off)
 synth-2    cab4ee5  synthesis       not timed                                             125,963   synthesis only
 synth-3    9eab4d9  floorplan       +79.6     0         not run   not run        not run  128,049   floorplan only
 grt-8      a9ba843  global route;   -15.1     -0.036    -23.5 ps  0              not run  136,344   290.0 x 193.3 um
@@ -118,12 +118,17 @@ grt-9      5bec2d3  global route    +5.3      0         +15.0 ps  0             
            9eab4d9)                 repair)   repair)   198 HB
                                                         buffers)
 final-8    0e1daf8  every detailed  +3.8 (GR  0 (GR     +9.9 at   0              0 router 141,888   293.2 x 195.5 um,
-           (RTL of  route round,    repair);  repair)   GR; -14.5 (1,271,096 um)  markers  (after             52.3% (GR)
-           01d8b3f) swap ECO, GDS;  +11.0               (ECO                              GR)
-                    sign-off        (ECO                session);
-                    stopped after   session)            -14.5 at
-                    17 checks                           SS (sign-
-                                                        off)
+           (RTL of  route round,    repair);  repair)   GR; -14.5 (1,271,096 um) markers; (after    52.3% (GR
+           01d8b3f) swap ECO, GDS,  +11.0               (ECO                     DRC and  GR and    and final)
+                    full sign-off   (sign-              session);                LVS pass at the
+                    run: fails on   off)                -14.5 at                          end)
+                    one hold hop                        SS (sign-
+                    and slew                            off)
+final-9    (see     fix ECO on      +11.0     0         +10.3     not run        stopped  141,911   293.2 x 195.5 um
+           record)  final-8;        (before   (before   (before                  in round
+                    detailed route  routing)  routing)  routing,                 0 (DRT-
+                    stopped                             but one                  1231)
+                                                        artefact)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -177,4 +182,8 @@ Records:
   margins met
 * ``final-8.rst``: make signoff from an empty build at the head, through
   every detailed-route round and the swap ECO; the rtl check on its tree
-  stage
+  stage, and the whole sign-off run (hold on one scan hop, slew on three
+  nets, one bare scan input)
+* ``final-9.rst``: the fix ECO (delay cells, split loads, a port buffer)
+  on final-8's routed database; its detailed route stops on a pin without
+  an access point in its first round

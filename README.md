@@ -35,9 +35,11 @@ both modes: SIGNOFF FAIL, with 24 checks passing. It fails
 Equivalence, the netlist against the RTL (`rtl`), the gate-level bench on
 the synthesized and final netlists, routing, DRC, LVS, power and IR drop
 pass, and both throughput goals stay open under their pending rows. Our own
-checks pass on the final database. An ECO stage on the routed database for
-the hold and slew failures is being written and has not yet given a routed
-result.
+checks pass on the final database. The ECO stage written for the hold,
+slew and port-buffer failures (`flow/eco_fix.tcl`, `ECO=fix`,
+`runs/final-9.rst`) makes its edits on final-8's routed database, but its
+detailed route stopped twice in the first round (DRT-1231 on a scan enable
+pin that no edit touched), so those failures stay open.
 
 ## Targets and results
 
@@ -81,10 +83,15 @@ figures come from the RTL at the head of the repository.
   tree (470 ps); the scan restitch should not make such hops, and that
   needs a tree-stage change and a full run. The slew misses lie along the
   wires of three nets with 49 to 113 loads whose drivers are already the
-  largest SLVT buffers, so the swap ECO cannot mend them. An ECO stage
-  that puts delay cells at the hold endpoints within 10 ps, splits those
-  nets, buffers `scan_in[14]` and routes the changed nets again is being
-  written; it has no routed result yet.
+  largest SLVT buffers, so the swap ECO cannot mend them. `ECO=fix` puts
+  a delay cell at each of the 18 hold endpoints within 10 ps, splits four
+  such nets, buffers `scan_in[14]` at its flop and routes the 46 changed
+  nets again; on final-8's database the detailed router reported 1,007
+  markers by 30% of its first round and stopped at 40% on a pin without an
+  access point (the scan enable of a residual-path flop that no edit
+  touched), with and without room kept around the new cells
+  (`runs/final-9.rst`). Each attempt costs about 45 minutes, and the
+  router's first round over the whole die (47 GB) is most of it.
 * The clock pin of `u_line_buf[2]`'s SRAM sees 442.7 ps of slew by the ECO
   session's own timing (131 um of wire from its buffer beside the tree).
   Sign-off's clocks check counts register clock pins only and its slew item
@@ -120,7 +127,7 @@ swap together (final-5).
 | `signoff run signoff/gandera_ipr.toml --only lock,design,bench` | the testbench against the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and the same check on a bad input |
-| `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; detailed routing, every round, its database kept; a continuation on that database (only with `DRT_CONTINUE=1`); the repair on the routed database (the full repair with `ECO=1`, SLVT swaps alone with `ECO=swap`); fill, final report and GDS |
+| `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; detailed routing, every round, its database kept; a continuation on that database (only with `DRT_CONTINUE=1`); the repair on the routed database (by default `ECO=swap`, SLVT swaps alone; `ECO=fix` adds delay cells at the hold endpoints within 10 ps, split loads on the nets whose slew comes within 3% of the limit and a buffer for a bare input port, and routes the changed nets again, but its detailed route stops on final-8's database, `runs/final-9.rst`; the full repair with `ECO=1`); fill, final report and GDS |
 | `make clocks`, `make clocks-bad` | clock gating share and insertion delay at the port registers after the tree, and the same report held to limits it must fail |
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
 | `make hazard-equiv` | proof that bit 9 of the hazard check's span ends changes nothing, with a stuck-at-1 control that must fail |
