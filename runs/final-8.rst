@@ -273,6 +273,22 @@ Run by the same ``make signoff`` on ``6_final.odb``:
 
 The hand-off views were written (``make handoff``, 329 s).
 
+Again at 954ac25
+----------------
+
+With the project at commit 954ac25 (the swap ECO's procedures moved into
+``flow/eco_common.tcl``, the ``ECO=fix`` stage added but not the default,
+and the pending row ``gandera_ipr:clocks`` removed), ``make signoff
+NUM_CORES=14`` in the same build redid the ECO stage (291 s: the same 49
+setup and 11 slew swaps, 21,845 SLVT cells) and the final stage (1,131 s).
+The final netlist and DEF came out the same as before, byte for byte but
+for the DEF's header. The sign-off run (2,985 s, ``-j 14``) said
+``SIGNOFF FAIL gandera_ipr (not signed off): 25 passed; failed: slack,
+electrical; open: goals``, with the figures above: clocks now passes (10
+of 10 items), slack and electrical fail as listed, and ``runs/signoff.csv``
+did not change. Our own checks passed again (check, cells, xcheck, scan,
+clocks), and the hand-off views were written.
+
 Stage times
 -----------
 

@@ -77,12 +77,22 @@ are left.
 4. With the new cells kept two sites clear of their neighbours
    (``set_placement_padding``), the router reported 1,007 markers at 30%
    and stopped at 40% on the same pin (18 min 35 s). So no new cell took
-   that pin's access point; the flop is not one the edits touched. Not
-   traced further: final-1's continuation stopped the same way on a pin
-   whose wire lands across a worker's edge from its only access point
-   (``runs/final-1.rst``), and ``flow/drt_edges.tcl`` mends that by
-   removing every such net's wire (28,209 nets there), which would turn the
-   ECO into most of a detailed route.
+   that pin's access point; the flop is not one the edits touched.
+
+A look at that pin in final-8's routed database (one OpenROAD session
+reading ``5_2_route_pre_eco.odb``): the flop sits at (139.428, 132.300) um,
+and its ``SE`` pin, on ``net17794`` (73 pins), spans x = 139.639 to
+140.678 um. That crosses x = 139.650 um, the edge between global-route
+cells 244 and 245, which is a worker edge of the router's round 0 (every
+seventh cell). The pin's only preferred access point lies at x = 139.653
+um, 3 nm past the edge. No ECO cell lies within 3 um of the flop. This is
+the case that stopped final-1's continuation (``runs/final-1.rst``) and
+that ``flow/drt_edges.tcl`` mends by removing the wire of every such net
+before the router starts (28,209 nets there), which would make the ECO's
+route most of a detailed route. Why the router takes up that net at all is
+not known: the 1,007 markers that it reports between 20% and 30% of the
+round, on a database that its own last round left with none, were not
+read.
 
 ``ECO=fix`` is not the flow's default, and final-8's database stays the
 last one judged. Not run: the ECO with ``flow/drt_edges.tcl`` before its

@@ -19,7 +19,12 @@ signoff` from an empty build on commit 0e1daf8, whose RTL is that of
 of `runs/synth-2.rst` and `runs/cts-7-trial.rst`. It was taken to a routed
 GDS at full size with every unit and all ten SRAMs (detailed routing clean
 after every round, 3 h 7 min) and judged whole by the sign-off command in
-both modes: SIGNOFF FAIL, with 24 checks passing. It fails
+both modes: SIGNOFF FAIL. With the project at commit 954ac25 (the
+refactored swap ECO, and the clocks pending row removed) `make signoff`
+redid the swap ECO, fill and GDS on the same routed database, gave the
+same netlist and DEF, and the sign-off run said `SIGNOFF FAIL gandera_ipr
+(not signed off): 25 passed; failed: slack, electrical; open: goals`. It
+fails
 
 * slack, on one hold endpoint of 36,234: the scan hop from the
   early-clocked port register `u_xbus_pipe/stage1[7]` to a transpose bank
@@ -28,9 +33,11 @@ both modes: SIGNOFF FAIL, with 24 checks passing. It fails
 * electrical, on slew over 320 ps at 32, 33 and 71 pins (SS, TT, FF) of
   three high-fanout nets in a plane 1 reference file and a neighbour
   store, and on `scan_in[14]`, which meets a scan flop with no buffer;
-* clocks, only because its pending row had nothing left under it: the
-  port-register skew (46.9 ps at SS against 47.05) and the clock slew at
-  TT (54.5 ps against 60) now pass, so that row is removed.
+
+and clocks now passes: the port-register skew (46.9 ps at SS against
+47.05) and the clock slew at TT (54.5 ps against 60) are within their
+limits, so the pending row that covered them was removed (at 9f9adb1 the
+check failed only on that row).
 
 Equivalence, the netlist against the RTL (`rtl`), the gate-level bench on
 the synthesized and final netlists, routing, DRC, LVS, power and IR drop
@@ -44,7 +51,8 @@ pin that no edit touched), so those failures stay open.
 ## Targets and results
 
 Figures are from final-8 (`make signoff` at commit 9f9adb1 on the build of
-commit 0e1daf8, RTL of 01d8b3f) unless another run is named. The bench
+commit 0e1daf8, RTL of 01d8b3f, and again at 954ac25 with the same
+figures) unless another run is named. The bench
 figures come from the RTL at the head of the repository.
 
 | Target | Specification | Measured | Run, commit |
