@@ -244,7 +244,8 @@ along the wire, not at the driver (``net15249`` has 83 loads over 32 x 7
 um; at SS its BUFx10 switches with 41 ps at its output, and the far loads
 see 340 ps). The unbuffered ``scan_in[14]`` drives the scan input of
 ``u_tu_sequencer/u_line_buffer/u_line_buf[2]/read_issued`` over 43 fF of
-wire; the scan restitch moved that chain's first flop onto the port.
+wire; which step of the scan stitching left the port on the chain's
+first flop without its buffer was not traced.
 
 The clock pin of ``u_line_buf[2]``'s SRAM, which the ECO session's own
 report puts at 442.7 ps of slew (``sram_clkbuf_8``, a BUFx8 beside the
