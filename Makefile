@@ -102,9 +102,11 @@ route: drt1
 # (flow/eco_extract.tcl), since extraction re-encodes the wires of the
 # database it reads. ECO=fix follows the swaps with delay cells at the hold
 # misses, buffers on the nets whose slew is short and at a bare input port
-# (flow/eco_fix.tcl), and routes the changed nets again; on final-8's
-# database its detailed route stopped twice in its first round (DRT-1231 on
-# a scan enable pin that no edit touched), so it is not the default yet.
+# (flow/eco_fix.tcl), and routes the changed nets again, with the wires of
+# nets that reach a pin across a router worker's edge removed first
+# (flow/drt_edges.tcl); without that step its detailed route stopped twice
+# in its first round on final-8's database (DRT-1231 on a scan enable pin
+# that no edit touched), so it is not the default yet.
 # ECO=0 takes the routed database as it is. ECO=1 runs the full repair
 # (flow/eco.tcl), whose own detailed route starts from routed wires as the
 # continuation does.
@@ -123,7 +125,7 @@ ECO_STEP = cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
 endif
 
 eco: route
-	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
+	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/drt_edges.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
 	  $(ECO_STEP) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco

@@ -41,7 +41,9 @@
 # legalisation passed, and the detailed router stopped twice at 40% of its
 # first round with DRT-1231 on the scan enable pin of
 # u_residual_path/g_dpcm[1].g_column[2].sums[0][6], a flop that no edit
-# touched, after reporting 1,007 markers at 30%. ECO=fix is therefore not
+# touched, after reporting 1,007 markers at 30%. That pin crosses a worker
+# edge with its net's wire on the side without its access point, so
+# flow/drt_edges.tcl now runs before the router (final-10). ECO=fix is not
 # the flow's default.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -342,6 +344,13 @@ foreach net $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fix.rpt
+
+# With routed wires in the database the router's first three rounds are
+# incremental, and a worker that holds a net's wire on a pin but none of the
+# pin's access points stops it (DRT-1231), as on final-9's first two tries
+# on a flop that no edit touched. Those nets lose their wires here and are
+# routed again from their guides, as in flow/drt_continue.tcl.
+source $::env(FLOW_SCRIPTS)/drt_edges.tcl
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
