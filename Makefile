@@ -96,21 +96,19 @@ route: drt1
 	  $(ROUTE_STEP) && \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb)
 
-# Repair on the routed database, then fill. ECO=swap (the default) makes
-# cells SLVT where setup or slew is short (flow/eco_swap.tcl) and needs no
-# new routing; its parasitics come from a session of its own
-# (flow/eco_extract.tcl), since extraction re-encodes the wires of the
-# database it reads. ECO=fix follows the swaps with delay cells at the hold
-# misses, buffers on the nets whose slew is short and at a bare input port
-# (flow/eco_fix.tcl), and routes the changed nets again, with the wires of
-# nets that reach a pin across a router worker's edge removed first
-# (flow/drt_edges.tcl); without that step its detailed route stopped twice
-# in its first round on final-8's database (DRT-1231 on a scan enable pin
-# that no edit touched), so it is not the default yet.
+# Repair on the routed database, then fill. ECO=fix (the default) makes
+# cells SLVT where setup or slew is short (flow/eco_swap.tcl, with its
+# parasitics from a session of its own, flow/eco_extract.tcl, since
+# extraction re-encodes the wires of the database it reads), then puts
+# delay cells at the hold misses and buffers on the nets whose slew is short
+# and at a bare input port (flow/eco_fix.tcl), and routes the changed nets
+# again, with the wires of nets that reach a pin across a router worker's
+# edge removed first (flow/drt_edges.tcl; about 3 h 12 min of routing on
+# final-10). ECO=swap stops after the swaps and needs no new routing.
 # ECO=0 takes the routed database as it is. ECO=1 runs the full repair
 # (flow/eco.tcl), whose own detailed route starts from routed wires as the
 # continuation does.
-ECO ?= swap
+ECO ?= fix
 SWAP_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap
 ifeq ($(ECO),1)

@@ -274,4 +274,6 @@ the check passes: of 54,550 compare points, 197 rest on 20,000 random
 cycles where the proof is incomplete and the rest are proved, with
 ``scan_en`` at 0 and the scan outputs not compared (``runs/final-8.rst``).
 On final-8's final database, in its whole sign-off run, it passes again,
-with 199 of the 54,550 compare points on random cycles.
+with 199 of the 54,550 compare points on random cycles. On final-10's final database (after the fix ECO) it passes
+once more: 17,574 of 17,773 registers' next states proved, the rest on
+random cycles (``runs/final-10.rst``).

@@ -43,8 +43,10 @@
 # u_residual_path/g_dpcm[1].g_column[2].sums[0][6], a flop that no edit
 # touched, after reporting 1,007 markers at 30%. That pin crosses a worker
 # edge with its net's wire on the side without its access point, so
-# flow/drt_edges.tcl now runs before the router (final-10). ECO=fix is not
-# the flow's default.
+# flow/drt_edges.tcl now runs before the router. With it (final-10,
+# 29,350 nets' wires removed) the router ended every round, the last with
+# no marker, and the sign-off run passed every check but the open goals, so
+# ECO=fix is the flow's default.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route

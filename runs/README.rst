@@ -129,6 +129,14 @@ final-9    (see     fix ECO on      +11.0     0         +10.3     not run       
                     detailed route  routing)  routing)  routing,                 0 (DRT-
                     stopped                             but one                  1231)
                                                         artefact)
+final-10   46605a1  fix ECO on      +10.06    0         +7.5 at   0              0 router 141,911   293.2 x 195.5 um,
+           (final-8 final-8's       (sign-    (sign-    FF (sign-                markers; (end)     52.4% (end)
+           build)   routed          off)      off)      off)                     DRC and
+                    database,                                                    LVS pass
+                    GDS, full
+                    sign-off run:
+                    SIGNOFF OPEN
+                    (goals only)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -187,3 +195,6 @@ Records:
 * ``final-9.rst``: the fix ECO (delay cells, split loads, a port buffer)
   on final-8's routed database; its detailed route stops on a pin without
   an access point in its first round
+* ``final-10.rst``: the fix ECO on final-8's routed database with the
+  wires across router worker edges removed first; every round of its route
+  ends, and the sign-off run passes every check but the open goals

@@ -5,15 +5,15 @@ gandera_ipr,bench_dep_latency_4,30
 gandera_ipr,bench_dep_latency_8,49
 gandera_ipr,bench_tu32_cycles,307
 gandera_ipr,bench_tu4_dep_cycles,33
-gandera_ipr,cell_area_um2,19091.4
+gandera_ipr,cell_area_um2,19093.6
 gandera_ipr,core_area_um2,57318.6
 gandera_ipr,die_area_um2,58378.9
 gandera_ipr,excepted_endpoints,0
 gandera_ipr,exceptions,2
-gandera_ipr,hold_slack_ns,-0.014526
+gandera_ipr,hold_slack_ns,0.007509
 gandera_ipr,period_ns,0.941
-gandera_ipr,power_mw,83.8584
-gandera_ipr,setup_slack_ns,0.01103
+gandera_ipr,power_mw,83.8494
+gandera_ipr,setup_slack_ns,0.010057
 gandera_ipr,synth_cells,130227
 gandera_ipr,timed_endpoints,73276
-gandera_ipr,wire_length_um,1.01766e+06
+gandera_ipr,wire_length_um,1.01746e+06
