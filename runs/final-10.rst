@@ -114,3 +114,6 @@ and output-register arrivals of 410.1 to 441.9 ps at SS.
 
 The layout picture is ``runs/images/final-10.png`` (M3 to M7 of
 ``6_final.odb``, ``scripts/layout_image.tcl``).
+
+The hand-off views (``make handoff``, 264 s) were written after them, and
+``make signoff`` ended with exit status 0.
