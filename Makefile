@@ -130,15 +130,18 @@ final: eco
 	$(call stage,final,$(STAMPS)/eco-$(ECO) flow/route.mk flow/upper_layer_rc.tcl, \
 	  $(ORFS) do-finish do-gds)
 
-# Hand-off views: GDS, LEF abstract, netlist, SPEF, SDC, pin order, and the
-# timing model at SS and FF, each corner in a session of its own
+# Hand-off views: GDS, LEF abstract, netlist, SPEF, func and shift SDC as
+# sign-off reads them, pin order, and the timing model at SS and FF, each
+# corner in a session of its own
 HANDOFF ?= build/handoff
 handoff: final
-	$(call stage,handoff,$(STAMPS)/final flow/handoff.tcl, \
+	$(call stage,handoff,$(STAMPS)/final flow/handoff.tcl flow/handoff_sdc.tcl constraints/gandera_ipr_func.sdc constraints/gandera_ipr_shift.sdc, \
+	  HANDOFF_MODE=func HANDOFF_CONSTRAINTS=$(CURDIR)/constraints $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_func && \
+	  HANDOFF_MODE=shift HANDOFF_CONSTRAINTS=$(CURDIR)/constraints $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_shift && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast && \
 	  mkdir -p $(HANDOFF) && \
-	  cp $(RESULTS)/handoff/* $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF)/)
+	  cp $(RESULTS)/handoff/* $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/)
 
 # Sign-off, its figures written to runs/signoff.csv, then our own checks on
 # the final netlist

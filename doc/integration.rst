@@ -12,9 +12,11 @@ The command link, the residual link, ``clk``, ``rst_n``, ``scan_en`` and
 ``scan_in`` are on the north edge, so the inverse-transform block belongs to
 the north. The reconstruction link and ``scan_out`` are on the south edge,
 toward the loop filter, with ``rec_data`` grouped by plane. ``xbus_in`` is on
-the west edge and ``xbus_out`` on the east edge, both centred 59 um above the
-south edge of the core, so the memory interface sits to the west and the
-inter-prediction block to the east. Signal pins are on M4 and M5, and the
+the west edge and ``xbus_out`` on the east edge, both centred on the logic
+band halfway between the south edge of the core and the foot of the macro
+row. With final-10's core of 195.48 um and the 84 um SRAMs that is 55.7 um
+above the south edge of the core. The memory interface therefore sits to
+the west and the inter-prediction block to the east. Signal pins are on M4 and M5, and the
 macro uses M1 to M7 for signals. M8 and M9 over the block are its supply
 straps, and the chip's M8 and M9 grid must land on them.
 
@@ -57,12 +59,18 @@ chain stage inverts, since the scan flop has only an inverted output.
 Views
 -----
 
-The hand-off views are the GDS, the LEF abstract, the netlist, the pin
-order, and Liberty timing models at SS and FF, each written in a session
-with one corner loaded and from an SDC without the driving cell, since
-the chip drives the ports itself. ``make handoff`` puts them in
-``build/handoff``. They were written from final-7 (``runs/final-5.rst``),
-whose routing passes sign-off's router, DRC and LVS checks and whose
-netlist passes equivalence and the gate-level bench. The port registers'
-clock arrivals still spread past sign-off's limit (``signoff/pending``), so
-a top must take the block's clock latency from these views.
+The hand-off views are the GDS, the LEF abstract, the netlist, the SPEF,
+the func and shift constraints, the pin order, and Liberty timing models at
+SS and FF. ``make handoff`` puts them in ``build/handoff``. The constraints
+are the two mode files as sign-off reads them on the final database, func
+with ``scan_en`` held at 0, written out with the port budgets resolved to
+their reference pin. The timing models come from the func file without the
+driving cell, since the chip drives the ports itself, and each is written
+in a session with one corner loaded.
+
+The views on record are final-10's, written by its ``make signoff`` at
+commit 46605a1 (``runs/final-10.rst``). Its routing passes sign-off's
+router, DRC and LVS checks and its netlist passes equivalence and the
+gate-level bench. Those views still carried the flow's own ``6_final.sdc``
+in place of the two mode files, and their timing models were built from
+it. The present hand-off step has not yet run on a routed database.

@@ -102,8 +102,9 @@ Each availability field counts 8-sample units from the corner outward. Bit 0
 of a field (bits 13, 9, 5 and 1) is the unit next to the corner. For N = 4 a
 segment is 4 samples and only bit 0 counts. N = 8 uses bit 0, N = 16 bits 0
 and 1, and N = 32 all four. Unused bits are sent as 0 and ignored. A unit
-marked available must lie inside the picture and must already have been
-reconstructed by the tile. Upstream clears the bits that slices, tiles and
+marked available must already have been reconstructed by the tile and, apart
+from an above-right unit at or beyond the width, lie inside the picture.
+Upstream clears the bits that slices, tiles and
 constrained intra prediction make unavailable, so a segment may be partly
 available.
 
@@ -239,8 +240,8 @@ rather than all 120.)
 Pass-through bus
 ----------------
 
-In ``func`` (``scan_en`` at 0), ``xbus_out`` at the edge after cycle t + 2
-equals ``xbus_in`` sampled at cycle t. Its two stages are never reset and
+In ``func`` (``scan_en`` at 0), ``xbus_out`` sampled at a rising edge equals
+``xbus_in`` sampled two rising edges before. Its two stages are never reset and
 never stall. With ``scan_en`` at 1 the stages are part of the scan chains and
 ``xbus_out`` carries chain data.
 

@@ -352,8 +352,9 @@ tree left them short by up to 85 ps.
 
 ``flow/port_clock.tcl`` therefore runs after the SRAM clocks and before the
 chains are stitched again: each group of ungated port registers that share
-a leaf net gets a ``BUFx4`` of its own, fed from the ungated tree net whose
-early arrival comes closest to the mean early arrival of all registers.
+a leaf net gets a ``BUFx12f`` of its own behind a ``BUFx4`` delay stage,
+fed from the ungated tree net whose early arrival comes closest to the mean
+early arrival of all registers.
 Port registers behind a clock gate stay where the gate puts them. On cts-3
 it moved 582 port registers onto 77 buffers and clocked them at 205.7 to
 257.1 ps at FF against a target of 240.4 ps.
@@ -364,7 +365,7 @@ platform's pattern for weak cells bars from the rest of the flow. Without
 them cts-2's hold repair inserted 12,149 buffers and stood at -86 ps; with
 them cts-3's inserted 9,815 and left one scan input at -68 ps, with the
 total shortfall at -0.13 ns against -18.3 ns. The repairs after global
-routing (``flow/post_global_route.tcl``, hold to 5 ps) and on the routed
+routing (``flow/post_global_route.tcl``, hold to 15 ps) and on the routed
 database (``flow/eco.tcl``, and ``flow/eco_fix.tcl``, which puts one
 ``HB2xp67`` in front of each endpoint whose hold slack is under 10 ps at
 either corner) free them too.

@@ -3,9 +3,10 @@
 # With both corners loaded, write_timing_model gives the fast view the slow
 # corner's clock-to-output, which would hide hold misses at the chip level,
 # so the Makefile runs this once with CORNERS=slow and once with
-# CORNERS=fast. The chip drives our inputs itself, and write_timing_model
-# would count the SDC's driving cell into every input arc, so the views come
-# from a copy of the final SDC without set_driving_cell.
+# CORNERS=fast. The views come from the func constraints that
+# flow/handoff_sdc.tcl wrote, without set_driving_cell, since the chip drives
+# our inputs itself and write_timing_model would count the driving cell into
+# every input arc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables generate_abstract
@@ -15,8 +16,8 @@ set name $::env(DESIGN_NAME)
 set out $::env(RESULTS_DIR)/handoff
 file mkdir $out
 
-# SDC without the driving cell
-set source [open $::env(RESULTS_DIR)/6_final.sdc r]
+# func SDC without the driving cell
+set source [open $out/${name}_func.sdc r]
 set sdc [open $::env(RESULTS_DIR)/6_final_handoff.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" [string trimleft $line]]} {

@@ -103,11 +103,12 @@ fix ECO).
 Own checks on the final database
 --------------------------------
 
-``make check cells xcheck scan clocks`` on ``6_final.odb``, in the same
-``make signoff``: the floorplan check passes (52.4% of the core in cells
+``make check cells xcheck scan clocks`` in the same ``make signoff``, each
+on ``6_final.odb`` except the four-state reset check, which is given no
+netlist and runs on the RTL: the floorplan check passes (52.4% of the core in cells
 and macros, aspect 1.500, pin sides, keep-outs, macro legality, supplies,
 M2 to M7), 141,911 placed cells without taps and fill with 21,849 SLVT
-(15.4%), the four-state reset check passes, the scan shift flushes all 16
+(15.4%), the four-state reset check passes on the RTL, the scan shift flushes all 16
 chains (1,088 and 1,089 flops), and the clock report gives 94.5% of 17,409
 flops behind a gate, input-register clock arrivals of 397.9 to 457.2 ps
 and output-register arrivals of 410.1 to 441.9 ps at SS.

@@ -51,8 +51,8 @@ the repository.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | +10.06 ps (+11.0 on final-8 before its fix ECO) | final-10 |
-| Hold | >= 0 with 8 ps uncertainty | +7.5 ps at FF, +11.0 ps at SS, +11.4 ps at TT (final-8: -14.5 ps at SS on one scan hop) | final-10 |
+| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.06 ps (+11.0 on final-8 before its fix ECO) | final-10 |
+| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +7.5 ps at FF, +11.0 ps at SS, +11.4 ps at TT (final-8: -14.5 ps at SS on one scan hop) | final-10 |
 | Scan shift at 200 MHz | setup and hold >= 0 | setup +2,541 ps at SS; hold as in func | final-10 |
 | Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs), and on the synthesized and the final netlist (gatesim, 24 runs) | bench at 01d8b3f; final-10 |
 | Equivalence, final to synthesized | every register | every register equal | final-10 |
@@ -74,7 +74,7 @@ the repository.
 | LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-10 |
 | SLVT share | at most 28% of cells | 15.4% (21,849 of 141,911) | final-10, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL | xcheck |
-| Static IR drop | 3% per rail | 1.060% on VDD, 1.023% on VSS | final-10 |
+| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.060% on VDD, 1.023% on VSS | final-10 |
 | Power | on the workload | 83.85 mW at TT in func | final-10 |
 
 ## What is open
