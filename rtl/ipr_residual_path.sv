@@ -137,7 +137,7 @@ module ipr_residual_path
 
   logic [1:0]   read_left;
   logic [1:0]   hold_count;
-  logic [191:0] hold_data [2];
+  logic [191:0] hold_data [3];
 
   logic [383:0] read_word;
   logic [191:0] read_first;
@@ -219,7 +219,7 @@ module ipr_residual_path
   end
 
   assign write_enable = word_valid & ~phase;
-  assign read_enable = phase & (stored_words != 9'd0) & ((3'(hold_count) + 3'(read_left)) <= 3'd2);
+  assign read_enable = phase & (stored_words != 9'd0) & ((3'(hold_count) + 3'(read_left)) <= 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,35 +279,46 @@ module ipr_residual_path
 
   // Read side
   // The buffer's read register is overwritten two cycles after each read, so whatever is left of
-  // it then moves into the two hold registers. A read is issued only when the two together
-  // hold at most two beats, which is what the hold registers can take.
+  // it then moves into the three hold registers. A read is issued while the two together hold
+  // at most three beats. A read cycle that finds three beats must still read, because the next
+  // read cycle is too late and its word would land a cycle after the last held beat is taken.
   logic [191:0] list_first;
   logic [191:0] list_second;
+  logic [191:0] list_third;
   logic [1:0]   list_count;
   logic         read_side_take;
   logic         hold_load;
   logic         hold_clk;
-  logic [191:0] hold_next [2];
+  logic [191:0] hold_next [3];
   logic [1:0]   hold_count_next;
   logic [191:0] read_oldest;
 
   assign read_oldest = (read_left == 2'd2) ? read_first : read_second;
   assign list_first = (hold_count != 2'd0) ? hold_data[0] : read_oldest;
-  assign list_second = (hold_count == 2'd2) ? hold_data[1] : ((hold_count == 2'd1) ? read_oldest : read_second);
+  assign list_second = (hold_count >= 2'd2) ? hold_data[1] : ((hold_count == 2'd1) ? read_oldest : read_second);
+  assign list_third = (hold_count == 2'd3) ? hold_data[2] : ((hold_count == 2'd2) ? read_oldest : read_second);
   assign list_count = hold_count + read_left;
   assign read_side_take = consume & (from_hold | from_read);
 
+  // Hold registers
+  // The list holds at most three beats when the read word lands, because nothing reaches the
+  // read side between the read cycle and the cycle after it. The third register takes the
+  // same value whether or not a beat is taken, to keep consume off its 192 selects.
   always_comb begin
     hold_next[0] = hold_data[1];
-    hold_next[1] = hold_data[1];
+    hold_next[1] = hold_data[2];
+    hold_next[2] = hold_data[2];
     hold_count_next = hold_count;
     if (read_in_flight) begin
       if (read_side_take) begin
         hold_next[0] = list_second;
+        hold_next[1] = list_third;
+        hold_next[2] = list_third;
         hold_count_next = list_count - 2'd1;
       end else begin
         hold_next[0] = list_first;
         hold_next[1] = list_second;
+        hold_next[2] = list_third;
         hold_count_next = list_count;
       end
     end else if (consume & from_hold) begin
@@ -327,6 +338,7 @@ module ipr_residual_path
   always_ff @(posedge hold_clk) begin
     hold_data[0] <= hold_next[0];
     hold_data[1] <= hold_next[1];
+    hold_data[2] <= hold_next[2];
   end
 
   logic [1:0] read_left_next;
