@@ -34,6 +34,9 @@ module gandera_ipr
   assign scan_out = '0;
 
   // Reset registers
+  // The unit resets follow the pin register by one edge. The link readies are cleared straight
+  // from the pin register, so that they are already low at the first edge at which a unit is in
+  // reset.
   logic rst_pin_n;
   logic rst_decoder_n;
   logic rst_sequencer_n;
@@ -67,10 +70,13 @@ module gandera_ipr
   logic [3:0] res_sync_id;
   logic       res_sync_go;
   logic       res_sync_drop;
+  logic       res_picture_taken;
+  logic       res_picture_room;
 
   ipr_cmd_decoder u_cmd_decoder (
     .clk            (clk),
     .rst_n          (rst_decoder_n),
+    .rst_pin_n      (rst_pin_n),
     .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_data       (cmd_data),
@@ -87,7 +93,9 @@ module gandera_ipr
     .res_sync_valid (res_sync_valid),
     .res_sync_id    (res_sync_id),
     .res_sync_go    (res_sync_go),
-    .res_sync_drop  (res_sync_drop)
+    .res_sync_drop  (res_sync_drop),
+    .res_picture_taken (res_picture_taken),
+    .res_picture_room  (res_picture_room)
   );
 
   // TU sequencer
@@ -161,6 +169,7 @@ module gandera_ipr
   ipr_residual_path u_residual_path (
     .clk               (clk),
     .rst_n             (rst_residual_n),
+    .rst_pin_n         (rst_pin_n),
     .scan_en           (scan_en),
     .res_valid         (res_valid),
     .res_picture_start (res_picture_start),
@@ -177,6 +186,8 @@ module gandera_ipr
     .res_sync_id       (res_sync_id),
     .res_sync_go       (res_sync_go),
     .res_sync_drop     (res_sync_drop),
+    .res_picture_taken (res_picture_taken),
+    .res_picture_room  (res_picture_room),
     .rsd_valid         (rsd_valid),
     .rsd_ready         (rsd_ready),
     .rsd_data          (rsd_data),

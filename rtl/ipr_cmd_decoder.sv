@@ -3,12 +3,15 @@
 // packets update the configuration registers and TU commands become descriptors for the sequencer
 // and the residual path. After a reset the head waits for a configuration packet and a TU command
 // with picture_start, then compares picture numbers with the residual link and drops pictures on
-// whichever link is behind until they agree.
+// whichever link is behind until they agree. From the first comparison on, it counts the picture
+// starts taken on both links and holds the ready of a link that is PICTURE_LEAD pictures ahead, so
+// that the 4-bit numbers met after a later reset can still tell ahead from behind.
 module ipr_cmd_decoder
   import ipr_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
   input  logic        scan_en,
 
   input  logic        cmd_valid,
@@ -29,11 +32,14 @@ module ipr_cmd_decoder
   input  logic        res_sync_valid,
   input  logic [3:0]  res_sync_id,
   output logic        res_sync_go,
-  output logic        res_sync_drop
+  output logic        res_sync_drop,
+  input  logic        res_picture_taken,
+  output logic        res_picture_room
 );
 
   localparam int QUEUE_DEPTH = 8;
   localparam int DESC_DEPTH = 2;
+  localparam logic signed [5:0] PICTURE_LEAD = 6'sd6;
 
   localparam logic [1:0] WAIT_CONFIG = 2'd0;
   localparam logic [1:0] WAIT_START = 2'd1;
@@ -117,16 +123,20 @@ module ipr_cmd_decoder
   end
 
   // Ready counts the port register, the transfer at the coming edge and the one it allows, with
-  // no credit for pops, so the queue never overflows.
+  // no credit for pops, so the queue never overflows. It is cleared from the pin register and set
+  // in the last cycle of the unit reset, so it is low at exactly the edges where the unit is in reset.
   logic [4:0] queue_claim;
+  logic       command_room;
 
   assign queue_claim = 5'(queue_count) + 5'(port_take) + 5'(cmd_ready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       cmd_ready <= 1'b0;
+    end else if (!rst_n) begin
+      cmd_ready <= 1'b1;
     end else begin
-      cmd_ready <= queue_claim < 5'(QUEUE_DEPTH);
+      cmd_ready <= (queue_claim < 5'(QUEUE_DEPTH)) & command_room;
     end
   end
 
@@ -288,6 +298,47 @@ module ipr_cmd_decoder
       state <= WAIT_CONFIG;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // Picture lead
+  // picture_lead counts picture starts taken at the residual port less those taken at the command
+  // port. It is loaded at each comparison, where the held residual start is the last one taken and
+  // the command port has taken the head and every start queued behind it. The two transfers that
+  // a ready still allows carry at most one picture start, since a picture has more than one beat
+  // and a configuration packet comes before every picture start.
+  logic              command_start_taken;
+  logic              queue_start_pop;
+  logic              compare;
+  logic [3:0]        queue_starts;
+  logic              lead_known;
+  logic signed [5:0] picture_lead;
+  logic signed [5:0] picture_lead_next;
+
+  assign command_start_taken = port_take & (port_data[63:62] == KIND_TU) & port_data[22];
+  assign queue_start_pop = queue_pop & head_is_tu & head_start;
+  assign compare = (state == ALIGN) & res_sync_valid;
+
+  always_comb begin
+    if (compare) begin
+      picture_lead_next = 6'(signed'(id_lead)) + 6'sd1 - 6'(queue_starts) - 6'(command_start_taken);
+    end else begin
+      picture_lead_next = picture_lead + 6'(res_picture_taken) - 6'(command_start_taken);
+    end
+  end
+
+  assign command_room = !lead_known || (picture_lead_next > -PICTURE_LEAD);
+  assign res_picture_room = !lead_known || (picture_lead_next < PICTURE_LEAD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_starts <= '0;
+      lead_known <= 1'b0;
+      picture_lead <= '0;
+    end else begin
+      queue_starts <= queue_starts + 4'(command_start_taken) - 4'(queue_start_pop);
+      lead_known <= lead_known | compare;
+      picture_lead <= picture_lead_next;
     end
   end
 

@@ -9,6 +9,7 @@ module ipr_residual_path
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   input  logic         res_valid,
@@ -31,6 +32,8 @@ module ipr_residual_path
   output logic [3:0]   res_sync_id,
   input  logic         res_sync_go,
   input  logic         res_sync_drop,
+  output logic         res_picture_taken,
+  input  logic         res_picture_room,
 
   output logic         rsd_valid,
   input  logic         rsd_ready,
@@ -362,19 +365,24 @@ module ipr_residual_path
 
   // Ready
   // Every beat on the write side and the two transfers that can still arrive are counted
-  // against the 256 buffer words.
+  // against the 256 buffer words. The decoder clears res_picture_room while the residual link is
+  // as many pictures ahead as it may go. Ready is cleared from the pin register and set in the last
+  // cycle of the unit reset, so it is low at exactly the edges where the unit is in reset.
   logic [9:0] beats_claimed;
 
   assign beats_claimed = {stored_words, 1'b0} + {8'd0, word_valid, 1'b0} + 10'(gather_valid) + 10'(port_take) + 10'(res_ready);
+  assign res_picture_taken = port_take & port_start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       res_ready <= 1'b0;
+    end else if (!rst_n) begin
+      res_ready <= 1'b1;
     end else begin
       case (state)
         HUNT: res_ready <= ~hunt_found;
         HOLD: res_ready <= flush;
-        default: res_ready <= beats_claimed <= 10'(BUFFER_BEATS - 2);
+        default: res_ready <= (beats_claimed <= 10'(BUFFER_BEATS - 2)) & res_picture_room;
       endcase
     end
   end
