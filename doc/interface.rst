@@ -248,31 +248,76 @@ Reset
 -----
 
 ``rst_n`` is sampled at the pin register and then reaches every unit through
-one more reset register, so a unit is in reset from the second rising edge
-after the edge that first samples ``rst_n`` low, through the first rising
-edge after the edge that first samples it high again. Any number of cycles low is a full reset. ``cmd_ready``,
-``res_ready`` and ``rec_valid`` are low after every edge at which some unit
-is in reset, and they may rise from the first edge after that. A transfer at an edge where
-``cmd_ready`` or ``res_ready`` is still high is accepted and then discarded
-with everything else in the tile. Reset clears the command queue, the
-residual buffers, the prediction and reconstruction pipelines and the
-configuration. It leaves the line buffer, neighbour store and transpose
-contents as they were, since no TU reads them before writing them again.
-The pass-through stages are not reset.
+one more reset register. Call E the rising edge that first samples ``rst_n``
+low and H the one that first samples it high again. A unit is in reset at
+every edge from E+2 through H+1, and any number of cycles low is a full
+reset. The link controls behave as follows.
 
-The tile may be reset alone while its neighbours keep sending. After every
-reset it first discards TU commands until it has taken a configuration
-packet and then a TU command with ``picture_start``. Configuration packets
-are taken as they come. It discards residual beats until a beat with
-``res_picture_start``. Both links then hold at their picture starts until
-the picture numbers agree.
+===================== =========================================================
+Signal                At a reset
+===================== =========================================================
+``cmd_ready``,        Low at every edge from E+2 through H+1, so no packet or
+``res_ready``         residual beat is taken while a unit is in reset. High
+                      again at H+2, since the command queue and residual
+                      buffers are empty then. A transfer at E+1 or earlier is
+                      taken and then discarded with everything else in the tile.
+``rec_valid``         May still be high at E+2 with a beat that was complete
+                      before the reset, and the loop filter may take it there.
+                      Low from E+3 until the first reconstructed beat after
+                      the reset.
+===================== =========================================================
+
+For example, with ``rst_n`` low for one cycle, H is E+1, the readies are low
+at E+2 only and high again at E+3.
+
+Reset clears the command queue, the residual buffers, the prediction and
+reconstruction pipelines and the configuration. It leaves the line buffer,
+neighbour store and transpose contents as they were, since no TU reads them
+before writing them again. The pass-through stages are not reset.
+
+The tile may be reset alone while its neighbours keep sending, so the next
+picture on each link is the first one whose picture start the tile had not
+taken. After every reset the tile first discards TU commands until it has
+taken a configuration packet and then a TU command with ``picture_start``.
+Configuration packets are taken as they come. It discards residual beats
+until a beat with ``res_picture_start``. Both links then hold at their
+picture starts until the picture numbers agree.
 
 * When the numbers are equal, both links start on that picture.
 * When the residual number is ahead of the command number (by 1 to 7,
   modulo 16), the tile discards TU commands up to the next command with
   ``picture_start`` and compares again.
-* Otherwise the residual link is behind, and the tile discards residual
-  beats up to the next ``res_picture_start`` and compares again.
+* Otherwise the residual link is behind (by 1 to 8), and the tile discards
+  residual beats up to the next ``res_picture_start`` and compares again.
+
+From the first comparison on, the tile counts the picture starts it takes on
+each link (TU commands with ``picture_start`` and beats with
+``res_picture_start``) and keeps either link at most 6 pictures ahead of the
+other. It holds ``res_ready`` low while the residual link has taken 6 more
+picture starts than the command link, and ``cmd_ready`` low while the command
+link has taken 6 more. Within that limit the residual link is also held by
+the residual buffers, which take at most 512 beats ahead of their TU commands
+whatever the TU sizes, and the command link by the 8-packet command queue.
+The limit is reached only with very small pictures. With pictures of one 8x8
+TU (16 beats) and the command link stopped after picture 3, the tile takes
+the residuals of pictures 0 to 8 and the first two beats of picture 9, and
+then holds ``res_ready`` low.
+
+A reset therefore meets numbers that differ by at most 6 with the residual
+link ahead and at most 7 with it behind. The extra picture on the command
+side is one whose configuration packet the tile had taken but whose picture
+start it had not, since the tile then discards that picture. Every such
+difference is resolved by the rules above. In the example, a reset finds
+picture 4 next on the command link and picture 10 on the residual link. The
+tile discards the commands of pictures 4 to 9 and starts both links on
+picture 10.
+
+The count starts again at each reset. A second reset before the first
+comparison adds what the tile took in between. On the residual link that is
+at most one picture start, which the rules above still resolve. On the command
+link it can be up to six picture starts when pictures have only a few TUs, and
+the tile can then start the links on pictures 16 apart, so a second reset
+should not come before the picture numbers have been compared.
 
 The first reconstructed beat after the reset has ``rec_picture_start`` high,
 so the loop filter can abandon a picture that the reset cut short.
@@ -303,9 +348,10 @@ its residuals                                    applies from the next TU comman
 Configuration packet and TU command in           Not possible, since one link carries both. Order on the link
 neighbouring cycles                              decides.
 Residuals before their command                   The beats wait in the residual buffers (two 32x32 TUs for each
-                                                 plane). When they are full ``res_ready`` falls.
-Commands ahead of residuals                      Commands wait in the command queue. When it is full
-                                                 ``cmd_ready`` falls.
+                                                 plane). When they are full, or the residual link is 6 pictures
+                                                 ahead, ``res_ready`` falls (see Reset).
+Commands ahead of residuals                      Commands wait in the command queue. When it is full, or the
+                                                 command link is 6 pictures ahead, ``cmd_ready`` falls.
 ``rec_ready`` low in the middle of a TU          The beat is held in the output register. The pipeline stalls
                                                  behind it and no beat is lost or repeated.
 A TU that reads samples of the TU just before    The tile waits until those samples are reconstructed. The
