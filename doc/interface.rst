@@ -261,10 +261,9 @@ Signal                At a reset
                       again at H+2, since the command queue and residual
                       buffers are empty then. A transfer at E+1 or earlier is
                       taken and then discarded with everything else in the tile.
-``rec_valid``         May still be high at E+2 with a beat that was complete
-                      before the reset, and the loop filter may take it there.
-                      Low from E+3 until the first reconstructed beat after
-                      the reset.
+``rec_valid``         Low at every edge from E+2 until the first reconstructed
+                      beat after the reset. A beat offered at E+1 or earlier
+                      may still be taken there.
 ===================== =========================================================
 
 For example, with ``rst_n`` low for one cycle, H is E+1, the readies are low

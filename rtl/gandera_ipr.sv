@@ -34,9 +34,9 @@ module gandera_ipr
   assign scan_out = '0;
 
   // Reset registers
-  // The unit resets follow the pin register by one edge. The link readies are cleared straight
-  // from the pin register, so that they are already low at the first edge at which a unit is in
-  // reset.
+  // The unit resets follow the pin register by one edge. The link readies and rec_valid are
+  // cleared straight from the pin register, so that they are already low at the first edge at
+  // which a unit is in reset.
   logic rst_pin_n;
   logic rst_decoder_n;
   logic rst_sequencer_n;
@@ -199,6 +199,7 @@ module gandera_ipr
   ipr_recon u_recon (
     .clk               (clk),
     .rst_n             (rst_recon_n),
+    .rst_pin_n         (rst_pin_n),
     .scan_en           (scan_en),
     .pred_valid        (pred_valid),
     .pred_ready        (pred_ready),

@@ -5,6 +5,7 @@
 module ipr_recon (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   input  logic         pred_valid,
@@ -93,17 +94,19 @@ module ipr_recon (
   end
 
   // Output register
+  // Valid is cleared from the pin register, an edge ahead of the unit reset, so that no beat
+  // leaves at an edge where the unit is in reset.
   logic output_clk;
 
   ipr_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load | ~rst_n),
+    .enable      (output_load | ~rst_n | ~rst_pin_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_pin_n) begin
       rec_valid <= 1'b0;
       rec_picture_start <= 1'b0;
     end else begin
