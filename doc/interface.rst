@@ -40,6 +40,12 @@ Port                    Dir   Width Edge  Description
 ``scan_out``            out   16    south scan chain outputs
 ======================= ===== ===== ===== ==========================================
 
+Outside reset, ``cmd_ready`` is low only while the command queue is full or
+the command link is 6 pictures ahead of the residual link. ``res_ready`` is
+low only while the residual buffers are full, the residual link is 6
+pictures ahead of the command link, or the residual link holds at its
+picture start after a reset. Reset describes the lead limit.
+
 Planes and sample layout
 ------------------------
 
@@ -348,8 +354,9 @@ its residuals                                    applies from the next TU comman
 Configuration packet and TU command in           Not possible, since one link carries both. Order on the link
 neighbouring cycles                              decides.
 Residuals before their command                   The beats wait in the residual buffers (two 32x32 TUs for each
-                                                 plane). When they are full, or the residual link is 6 pictures
-                                                 ahead, ``res_ready`` falls (see Reset).
+                                                 plane, 512 beats, whatever the TU sizes). When they are full,
+                                                 or the residual link is 6 pictures ahead, ``res_ready`` falls
+                                                 (see Reset).
 Commands ahead of residuals                      Commands wait in the command queue. When it is full, or the
                                                  command link is 6 pictures ahead, ``cmd_ready`` falls.
 ``rec_ready`` low in the middle of a TU          The beat is held in the output register. The pipeline stalls

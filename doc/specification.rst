@@ -384,8 +384,10 @@ on the extracted routing.
 
 ``rst_n`` is synchronous. It is registered at the pin, and one more register
 for each unit fans it out, so every unit enters and leaves reset two edges
-after the pin changes. The interface document gives what a reset does at
-the ports. There is no reset synchronizer because upstream drives ``rst_n``
+after the pin changes. ``cmd_ready``, ``res_ready`` and ``rec_valid`` are
+cleared from the pin register itself, one edge earlier, so that they are
+low at every edge at which a unit is in reset. The interface document gives
+what a reset does at the ports. There is no reset synchronizer because upstream drives ``rst_n``
 from ``clk``'s domain with a 376 ps budget like any other input.
 
 Every flop becomes an ASAP7 ``SDFH`` scan flop after the floorplan, and 16
