@@ -104,6 +104,7 @@ module automatic gandera_ipr_tb;
     logic [95:0] data;
     bit picture_start;
     longint cycle;
+    longint low_edges;          // edges so far with rec_ready low
   } received_beat_t;
 
   typedef struct {
@@ -122,6 +123,7 @@ module automatic gandera_ipr_tb;
     int beat;
     bit picture_start;
     int picture_id;
+    longint cycle;
   } residual_beat_t;
 
   typedef struct {
@@ -132,6 +134,10 @@ module automatic gandera_ipr_tb;
     int y;
     longint first_cycle;
     longint last_cycle;
+    longint residual_cycle;     // last residual beat taken
+    longint first_low_edges;
+    int gap_beat;               // first beat that left later than one cycle after the one before
+    longint gap_cycles;
   } tu_info_t;
 
   expected_beat_t expected [$];
@@ -169,6 +175,30 @@ module automatic gandera_ipr_tb;
   bit acted = 0;
   bit first_after_reset = 0;
   longint last_activity = 0;
+  longint last_cmd_transfer = 0;
+  longint last_res_transfer = 0;
+  longint rec_low_edges = 0;
+  longint reset_edge = 0;       // cycle of the edge that first sampled rst_n low
+  int resets_applied = -1;      // the power-on reset is 0
+
+  // Failures name the case under way, and each case prints its own first 30
+  string case_label = "";
+
+  // The reset run holds the tile to the full reset timing, from E+2 to H+2. The other runs check
+  // only the edges on which the two timings agree, E+3 to H+1.
+  bit strict_reset = 0;
+
+  // Beat gaps are judged where rec_ready is never low on purpose
+  bit gap_check = 0;
+
+  // First TU of each picture of the reset run's links-apart cases
+  int apart_picture_first [$];
+
+  // Restart picture after each reset, and the next picture that each link offers when it acts
+  int first_restart [int];
+  int next_command_picture [$];
+  int next_residual_picture [$];
+  int offered_at_reset_edge [$];    // packet offered at the first edge in reset, -1 for none
 
   // Drivers
   int cmd_index = 0;
@@ -194,7 +224,10 @@ module automatic gandera_ipr_tb;
   function void fail(string message);
     errors++;
     if (printed < 30) begin
-      $display("BENCH FAIL %s", message);
+      if (case_label != "")
+        $display("BENCH FAIL %s: %s", case_label, message);
+      else
+        $display("BENCH FAIL %s", message);
       printed++;
     end
   endfunction
@@ -241,6 +274,13 @@ module automatic gandera_ipr_tb;
     info.y = int'(command.command[37:28]) * 4;
     info.first_cycle = -1;
     info.last_cycle = -1;
+    info.residual_cycle = 0;
+    foreach (beats[j])
+      if (beats[j].cycle > info.residual_cycle)
+        info.residual_cycle = beats[j].cycle;
+    info.first_low_edges = 0;
+    info.gap_beat = -1;
+    info.gap_cycles = 0;
     tu_done.push_back(info);
 
     // Hand-derived values of the directed cases
@@ -286,12 +326,21 @@ module automatic gandera_ipr_tb;
     row = want.beat / per_row;
     column = (want.beat % per_row) * 4;
 
-    if (want.beat == 0)
+    if (want.beat == 0) begin
       tu_done[want.tu].first_cycle = got.cycle;
+      tu_done[want.tu].first_low_edges = got.low_edges;
+    end else if (got.cycle - info.last_cycle != 1 && info.gap_beat < 0) begin
+      tu_done[want.tu].gap_beat = want.beat;
+      tu_done[want.tu].gap_cycles = got.cycle - info.last_cycle;
+    end
     tu_done[want.tu].last_cycle = got.cycle;
-    if (want.beat == info.size * info.size / 4 - 1)
+    if (want.beat == info.size * info.size / 4 - 1) begin
       tus_checked++;
+      check_consecutive(want.tu, got);
+    end
 
+    if (got.data !== want.data && want.beat == 0 && is_apart_tu(info.record))
+      explain_apart_beat(info.record, got.data);
     if (got.data !== want.data) begin
       for (int c = 0; c < 3; c++)
         for (int p = 0; p < 4; p++)
@@ -316,6 +365,44 @@ module automatic gandera_ipr_tb;
                            hex64(info.command), c, info.x + column + p, info.y + row, value, got.data[c * 32 + p * 8 +: 8]));
         end
     end
+  endfunction
+
+  // A picture of the links-apart cases predicts 128 everywhere, so its first beat tells whose
+  // residuals the tile added.
+  function bit is_apart_tu(int record);
+    return apart_picture_first.size() > 0 && record >= apart_picture_first[0];
+  endfunction
+
+  function void explain_apart_beat(int record, logic [95:0] data);
+    for (int n = apart_picture_first[0]; n < stream.tus.size(); n++) begin
+      bit same;
+      same = 1;
+      for (int c = 0; c < 3; c++)
+        for (int p = 0; p < 4; p++)
+          if (int'(data[c * 32 + p * 8 +: 8]) != ipr_model::clip_sample(128 + stream.tus[n].get_residual(c, 0, p)))
+            same = 0;
+      if (same) begin
+        fail($sformatf("the TU of picture %0d of the segment came out with the residuals of picture %0d",
+                       record - apart_segment_start(record), n - apart_segment_start(record)));
+        return;
+      end
+    end
+  endfunction
+
+  function int apart_segment_start(int record);
+    return (record >= apart_picture_first[32]) ? apart_picture_first[32] : apart_picture_first[0];
+  endfunction
+
+  // With rec_ready high all through the TU and all its residuals in before its first beat left,
+  // the beats of one TU leave on consecutive cycles.
+  function void check_consecutive(int tu, received_beat_t last);
+    tu_info_t info;
+    info = tu_done[tu];
+    if (!gap_check || info.gap_beat < 0 || last.low_edges != info.first_low_edges || info.residual_cycle >= info.first_cycle)
+      return;
+    fail($sformatf("gap inside a TU: TU %0d command %s, %0dx%0d, beat %0d left %0d cycles after beat %0d, with rec_ready high and every residual beat taken by cycle %0d (first beat at cycle %0d)",
+                   tu, hex64(info.command), info.size, info.size, info.gap_beat, info.gap_cycles, info.gap_beat - 1,
+                   info.residual_cycle, info.first_cycle));
   endfunction
 
   function void match_beats();
@@ -406,16 +493,24 @@ module automatic gandera_ipr_tb;
       end
       if (command_state == CMD_HOLD && residual_state == RES_HOLD) begin
         int ahead;
-        ahead = (residual_candidate.picture_id - command_candidate_id) & 15;
-        $display("restart at cycle %0d: command picture %0d, residual picture %0d", cycle,
-                 command_candidate_id, residual_candidate.picture_id);
-        restarts[(ahead == 0) ? 0 : (ahead <= 7) ? 1 : 2]++;
+        int command_picture;
+        int residual_picture;
+        // The bench knows the true picture of each link, so a link 8 or more pictures ahead is
+        // still judged the right way round.
+        command_picture = stream.tus[command_candidate.record].picture;
+        residual_picture = stream.tus[residual_candidate.record].picture;
+        ahead = residual_picture - command_picture;
+        $display("restart at cycle %0d: command picture %0d (number %0d), residual picture %0d (number %0d)", cycle,
+                 command_picture, command_candidate_id, residual_picture, residual_candidate.picture_id);
+        restarts[(ahead == 0) ? 0 : (ahead > 0) ? 1 : 2]++;
+        if (ahead == 0 && !first_restart.exists(resets_seen))
+          first_restart[resets_seen] = command_picture;
         if (ahead == 0) begin
           command_state = CMD_RUN;
           residual_state = RES_RUN;
           kept_commands.push_back(command_candidate);
           kept_residuals.push_back(residual_candidate);
-        end else if (ahead <= 7) begin
+        end else if (ahead > 0) begin
           command_state = CMD_WAIT_START;
           commands_dropped++;
         end else begin
@@ -426,6 +521,28 @@ module automatic gandera_ipr_tb;
       end
     end
     pair_tus();
+  endfunction
+
+  // The first picture start at or after the command link's position with a configuration packet before it
+  function int next_picture_on_commands();
+    bit configured;
+    configured = 0;
+    for (int i = cmd_index; i < stream.packets.size(); i++) begin
+      if (stream.packet_tu[i] < 0) begin
+        if (stream.packets[i][63:62] == 2'd1)
+          configured = 1;
+      end else if (stream.tus[stream.packet_tu[i]].picture_start && configured) begin
+        return stream.tus[stream.packet_tu[i]].picture;
+      end
+    end
+    return -1;
+  endfunction
+
+  function int next_picture_on_residuals();
+    for (int n = (res_beat == 0) ? res_tu : res_tu + 1; n < stream.tus.size(); n++)
+      if (stream.tus[n].picture_start)
+        return stream.tus[n].picture;
+    return -1;
   endfunction
 
   // Restarts and lost configurations so far, taken as each reset acts
@@ -469,8 +586,13 @@ module automatic gandera_ipr_tb;
       if (received.size() > 0)
         fail($sformatf("%0d rec beats before the reset at cycle %0d that no TU explains", received.size(), cycle));
       counts_at_reset.push_back(restart_counts());
+      next_command_picture.push_back(next_picture_on_commands());
+      next_residual_picture.push_back(next_picture_on_residuals());
+      offered_at_reset_edge.push_back(last_cmd_valid ? cmd_index : -1);
       resets_seen++;
       first_after_reset = 1;
+      $display("reset %0d acts at cycle %0d: next picture %0d on the command link (packet %0d), %0d on the residual link (TU %0d beat %0d)",
+               resets_seen, cycle, next_command_picture[$], cmd_index, next_residual_picture[$], res_tu, res_beat);
     end
     expected.delete();
     received.delete();
@@ -546,24 +668,42 @@ module automatic gandera_ipr_tb;
   always @(negedge clk) begin
     bit in_reset;
     bit reset_begins;
+    bit ready_low;
+    bit ready_back;
     bit cmd_taken;
     bit res_taken;
     bit rec_taken;
 
     cycle++;
     reset_history = {reset_history[2:0], !rst_n};
+    if (reset_history[0] && !reset_history[1]) begin
+      reset_edge = cycle;
+      resets_applied++;
+    end
     in_reset = reset_history[2];
     reset_begins = reset_history[2] && !reset_history[3];
 
     // Reset timing of the link controls
-    if (in_reset) begin
+    // With E the edge that first samples rst_n low and H the first that samples it high, the units
+    // are in reset at edges E+2 to H+1. The outputs read here are the values that the next edge
+    // samples, so they must be low from one cycle after E to one cycle after H-1, and both readies
+    // high one cycle after H+1.
+    ready_low = reset_history[1] && (strict_reset || reset_history[2]);
+    ready_back = strict_reset && reset_history[2] && !reset_history[1];
+    if (ready_low) begin
       if (cmd_ready !== 1'b0)
-        fail($sformatf("cmd_ready high during reset at cycle %0d", cycle));
+        fail($sformatf("reset %0d: cmd_ready high at edge E+%0d (cycle %0d), where the tile is in reset",
+                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
       if (res_ready !== 1'b0)
-        fail($sformatf("res_ready high during reset at cycle %0d", cycle));
+        fail($sformatf("reset %0d: res_ready high at edge E+%0d (cycle %0d), where the tile is in reset",
+                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
       if (rec_valid !== 1'b0)
-        fail($sformatf("rec_valid high during reset at cycle %0d", cycle));
+        fail($sformatf("reset %0d: rec_valid high at edge E+%0d (cycle %0d), where the tile is in reset",
+                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
     end
+    if (ready_back && (cmd_ready !== 1'b1 || res_ready !== 1'b1))
+      fail($sformatf("reset %0d: cmd_ready %0b and res_ready %0b at edge H+2 (cycle %0d), where both must be high again",
+                     resets_applied, cmd_ready, res_ready, cycle + 1));
 
     // Pass-through, two cycles
     if (cycle >= 2 && xbus_out !== xbus_history[1])
@@ -581,12 +721,21 @@ module automatic gandera_ipr_tb;
     rec_taken = last_rec_valid && last_rec_ready;
     if (cmd_taken || res_taken || rec_taken)
       last_activity = cycle;
+    if (cmd_taken)
+      last_cmd_transfer = cycle;
+    if (res_taken)
+      last_res_transfer = cycle;
+    if (!last_rec_ready)
+      rec_low_edges++;
 
-    if (rec_taken && acted && (!in_reset || reset_begins)) begin
+    // Nothing is transferred at an edge in reset, and the checks above fail any such transfer.
+    // The bench still moves past it, as the neighbours do.
+    if (rec_taken && acted && !in_reset) begin
       received_beat_t beat;
       beat.data = last_rec_data;
       beat.picture_start = last_rec_start;
       beat.cycle = cycle;
+      beat.low_edges = rec_low_edges;
       beats_received++;
       if (first_after_reset && !in_reset) begin
         if (!last_rec_start)
@@ -609,6 +758,7 @@ module automatic gandera_ipr_tb;
       beat.beat = res_beat;
       beat.picture_start = res_picture_start;
       beat.picture_id = int'(res_picture_id);
+      beat.cycle = cycle;
       residual_pending.push_back(beat);
     end
     if (reset_begins)
@@ -844,6 +994,11 @@ module automatic gandera_ipr_tb;
 
   // Reset scenarios
   int reset_picture_first [12];
+  int short_picture_first [$];
+  string reset_names [$];
+  int reset_wanted [$];         // index into restart_counts_t, -1 for none
+  int configuration_packet = -1;
+  int configuration_reset = -1;
 
   function void build_reset();
     ipr_knobs_t knobs;
@@ -880,6 +1035,21 @@ module automatic gandera_ipr_tb;
       reset_picture_first[p] = stream.tus.size();
       stream.whole_picture(random_cfg(width), height);
     end
+
+    // Short resets and a configuration packet at the first edge in reset
+    for (int p = 0; p < 23; p++) begin
+      stream.knobs = default_knobs();
+      stream.knobs.clear_unit_pct = 10;
+      short_picture_first.push_back(stream.tus.size());
+      stream.whole_picture(random_cfg(32), 16);
+    end
+
+    // Links far apart, in pictures of one 8x8 TU numbered from 0
+    for (int p = 0; p < 64; p++) begin
+      ipr_tu t;
+      t = stream.single_tu_picture(make_cfg(8, 0, 0, 0));
+      apart_picture_first.push_back(t.number);
+    end
   endfunction
 
   function int packet_of_tu(int tu);
@@ -895,6 +1065,16 @@ module automatic gandera_ipr_tb;
       if (packet_of_tu(reset_picture_first[p]) - 1 >= packet)
         return p;
     return $size(reset_picture_first);
+  endfunction
+
+  function void request_reset(string name, int wanted, int length);
+    reset_names.push_back(name);
+    reset_wanted.push_back(wanted);
+    case_label = $sformatf("reset %0d (%s)", reset_names.size(), name);
+    printed = 0;
+    $display("%s at cycle %0d: %0d cycles low, commands at packet %0d, residuals at TU %0d beat %0d", case_label, cycle,
+             length, cmd_index, res_tu, res_beat);
+    reset_request = length;
   endfunction
 
   task automatic wait_cycles(int count);
@@ -917,8 +1097,7 @@ module automatic gandera_ipr_tb;
       @(posedge clk);
       guard++;
     end
-    $display("reset 1 at cycle %0d, TU %0d beat %0d", cycle, res_tu, res_beat);
-    reset_request = 4;
+    request_reset("reset alone", -1, 4);
     wait_cycles(10);
 
     // Commands ahead: the residual link stops inside picture 2 while commands reach picture 3
@@ -929,8 +1108,7 @@ module automatic gandera_ipr_tb;
       guard++;
     end
     wait_cycles(20);
-    $display("reset 2 at cycle %0d, commands at packet %0d, residuals at TU %0d", cycle, cmd_index, res_tu);
-    reset_request = 2;
+    request_reset("commands ahead", 2, 2);
     wait_cycles(3);
     res_hold_at = -1;
 
@@ -954,9 +1132,8 @@ module automatic gandera_ipr_tb;
       guard++;
     end
     wait_cycles(5);
-    $display("reset 3 at cycle %0d, commands at packet %0d, residuals at TU %0d, commands held in picture %0d",
-             cycle, cmd_index, res_tu, held_picture);
-    reset_request = 3;
+    $display("commands held in picture %0d", held_picture);
+    request_reset("residuals ahead", 1, 3);
     wait_cycles(2);
     cmd_hold_at = -1;
     res_hold_at = -1;
@@ -973,8 +1150,7 @@ module automatic gandera_ipr_tb;
       guard++;
     end
     wait_cycles(30);
-    $display("reset 4 at cycle %0d, commands at packet %0d, residuals at TU %0d", cycle, cmd_index, res_tu);
-    reset_request = 1;
+    request_reset("configuration lost", 3, 1);
     wait_cycles(8);
     cmd_hold_at = -1;
 
@@ -997,40 +1173,166 @@ module automatic gandera_ipr_tb;
       guard++;
     end
     wait_cycles(20);
-    $display("reset 5 at cycle %0d, rec_valid %0b", cycle, rec_valid);
     beat_held_at_reset = rec_valid === 1'b1 && rec_ready === 1'b0;
-    reset_request = 30;
+    request_reset("beat held", -1, 30);
     wait_cycles(10);
     rec_hold_low = 0;
     cmd_hold_at = -1;
+    wait_reset_acted(5);
+
+    // The cases below have both links offered in every cycle and rec_ready high
+    res_gap_pct = 0;
+    rec_stall_pct = 0;
+    gap_check = 1;
+
+    // Short resets in the middle of a picture, 1 to 8 cycles low
+    for (int length = 1; length <= 8; length++) begin
+      int number;
+      number = reset_names.size() + 1;
+      guard = 0;
+      while (!(command_state == CMD_RUN && residual_state == RES_RUN && res_tu >= short_picture_first[0] &&
+               res_beat >= 2 && cmd_index > packet_of_tu(res_tu)) && guard < 20000) begin
+        @(posedge clk);
+        guard++;
+      end
+      request_reset($sformatf("%0d cycles low in mid-picture", length), -1, length);
+      wait_reset_acted(number);
+      wait_cycles(20 + 9 * length);
+    end
+
+    // Configuration packet of the next picture offered at E+2
+    // Both links wait at the start of the picture. The reset is requested just after an edge, so
+    // rst_n falls at the next falling edge and E is the edge after that. The command link is freed
+    // after two more edges and offers the packet first at E+2.
+    begin
+      int picture;
+      picture = short_picture_first.size() - 2;
+      configuration_packet = packet_of_tu(short_picture_first[picture]) - 1;
+      cmd_hold_at = configuration_packet;
+      res_hold_at = short_picture_first[picture];
+      guard = 0;
+      while (!(cmd_index == cmd_hold_at && res_tu == res_hold_at && res_beat == 0 && expected.size() == 0 &&
+               rec_valid !== 1'b1) && guard < 20000) begin
+        @(posedge clk);
+        guard++;
+      end
+      configuration_reset = reset_names.size() + 1;
+      request_reset("configuration packet at E+2", -1, 3);
+      wait_cycles(2);
+      cmd_hold_at = -1;
+      wait_cycles(8);
+      res_hold_at = -1;
+      wait_reset_acted(configuration_reset);
+    end
+
+    // Residual link 8 or more pictures ahead, and the mirror case
+    links_apart(0, 4, 14, "residuals far ahead", 1);
+    links_apart(32, 14, 4, "commands far ahead", 2);
   endtask
 
-  // Every reset scenario must lead to a restart, and scenarios 2 to 4 to the case they are built for
+  // After a reset with both links at picture first of the segment, the command link runs to the
+  // start of picture first + commands and the residual link to the start of first + residuals, or
+  // as far as the tile takes them. Then rst_n is low for 2 cycles and both links are offered again
+  // from the third cycle after it.
+  task automatic links_apart(int first, int commands, int residuals, string name, int wanted);
+    int guard;
+    int number;
+    int start_packet;
+    start_packet = packet_of_tu(apart_picture_first[first]) - 1;
+    cmd_hold_at = start_packet;
+    res_hold_at = apart_picture_first[first];
+    guard = 0;
+    while (!(cmd_index == cmd_hold_at && res_tu == res_hold_at && res_beat == 0 && expected.size() == 0) &&
+           guard < 3000) begin
+      @(posedge clk);
+      guard++;
+    end
+    number = reset_names.size() + 1;
+    request_reset($sformatf("%s, start", name), 0, 2);
+
+    // A case before this one that went wrong can leave the links short of the segment. They are
+    // then moved to its start while the tile is in reset, so that this case still runs.
+    if (cmd_index != start_packet || res_tu != apart_picture_first[first] || res_beat != 0) begin
+      wait_reset_acted(number);
+      $display("%s: links moved from packet %0d and TU %0d beat %0d to the start of the segment", case_label, cmd_index,
+               res_tu, res_beat);
+      cmd_index = start_packet;
+      res_tu = apart_picture_first[first];
+      res_beat = 0;
+      cmd_valid = 1'b0;
+      res_valid = 1'b0;
+      last_cmd_valid = 0;
+      last_res_valid = 0;
+      next_command_picture[number - 1] = next_picture_on_commands();
+      next_residual_picture[number - 1] = next_picture_on_residuals();
+      wait_cycles(2);
+    end else begin
+      wait_cycles(4);
+    end
+    cmd_hold_at = packet_of_tu(apart_picture_first[first + commands]) - 1;
+    res_hold_at = apart_picture_first[first + residuals];
+    wait_reset_acted(number);
+    wait_cycles(8);
+    last_cmd_transfer = cycle;
+    last_res_transfer = cycle;
+
+    // Until both links are held or stopped and the paired pictures have left
+    guard = 0;
+    while (!((cmd_index == cmd_hold_at || cycle - last_cmd_transfer > 300) &&
+             (res_tu == res_hold_at || cycle - last_res_transfer > 300) && expected.size() == 0 &&
+             (kept_commands.size() == 0 || kept_residuals.size() == 0)) && guard < 3000) begin
+      @(posedge clk);
+      guard++;
+    end
+    request_reset(name, wanted, 2);
+    $display("%s: the next picture of the segment is %0d on the command link and %0d on the residual link", case_label,
+             next_picture_on_commands() - stream.tus[apart_picture_first[first]].picture,
+             next_picture_on_residuals() - stream.tus[apart_picture_first[first]].picture);
+    wait_cycles(4);
+    cmd_hold_at = -1;
+    res_hold_at = -1;
+    wait_reset_acted(number + 1);
+  endtask
+
+  // Every reset must lead to a restart on the later of the two links' next pictures, and each
+  // scenario to the case it is built for
   function void check_reset_cases();
-    string names [5] = '{"reset alone", "commands ahead", "residuals ahead", "configuration lost", "beat held"};
-    int wanted [5] = '{-1, 2, 1, 3, -1};  // index into restart_counts_t, -1 for none
     string kinds [4] = '{"restart with equal numbers", "restart with residuals ahead", "restart with residuals behind",
                          "picture start without configuration"};
     restart_counts_t marks [$];
+    case_label = "";
     marks = counts_at_reset;
     marks.push_back(restart_counts());
-    if (marks.size() != 6) begin
-      fail($sformatf("reset run: %0d resets acted where 5 are applied", marks.size() - 1));
+    if (marks.size() != reset_names.size() + 1) begin
+      fail($sformatf("reset run: %0d resets acted where %0d are applied", marks.size() - 1, reset_names.size()));
       return;
     end
-    for (int k = 1; k <= 5; k++) begin
+    for (int k = 1; k <= reset_names.size(); k++) begin
       int seen [4];
+      int later;
+      string name;
+      name = reset_names[k - 1];
       for (int kind = 0; kind < 4; kind++)
         seen[kind] = marks[k][kind] - marks[k - 1][kind];
       $display("after reset %0d (%s): restarts %0d equal, %0d residuals ahead, %0d residuals behind, %0d picture starts without configuration",
-               k, names[k - 1], seen[0], seen[1], seen[2], seen[3]);
+               k, name, seen[0], seen[1], seen[2], seen[3]);
       if (seen[0] + seen[1] + seen[2] == 0)
-        fail($sformatf("reset %0d (%s): no restart before the next reset or the end", k, names[k - 1]));
-      if (wanted[k - 1] >= 0 && seen[wanted[k - 1]] == 0)
-        fail($sformatf("reset %0d (%s): no %s", k, names[k - 1], kinds[wanted[k - 1]]));
+        fail($sformatf("reset %0d (%s): no restart before the next reset or the end", k, name));
+      if (reset_wanted[k - 1] >= 0 && seen[reset_wanted[k - 1]] == 0)
+        fail($sformatf("reset %0d (%s): no %s", k, name, kinds[reset_wanted[k - 1]]));
+      later = (next_command_picture[k - 1] > next_residual_picture[k - 1]) ? next_command_picture[k - 1]
+                                                                          : next_residual_picture[k - 1];
+      if (next_command_picture[k - 1] < 0 || next_residual_picture[k - 1] < 0)
+        fail($sformatf("reset %0d (%s): a link has no picture left to restart on", k, name));
+      else if (first_restart.exists(k) && first_restart[k] != later)
+        fail($sformatf("reset %0d (%s): the tile started both links on picture %0d, where the later of the next pictures is %0d (commands %0d, residuals %0d)",
+                       k, name, first_restart[k], later, next_command_picture[k - 1], next_residual_picture[k - 1]));
     end
     if (!beat_held_at_reset)
       fail("reset 5 (beat held): no beat held on the output when the reset was applied");
+    if (configuration_reset < 1 || offered_at_reset_edge[configuration_reset - 1] != configuration_packet)
+      fail($sformatf("reset %0d (configuration packet at E+2): packet %0d was not offered at E+2", configuration_reset,
+                     configuration_packet));
   endfunction
 
   // Long holds on one input link, so the other fills the command queue or the residual buffers
@@ -1048,8 +1350,45 @@ module automatic gandera_ipr_tb;
   endtask
 
   // Picture edges
+  // One-cycle gaps
+  // Four pictures of one 8x8 TU, modes 0/0, no flags and no neighbours. With both links offered in
+  // every cycle and rec_ready high, every beat leaves one cycle after the beat before.
+  int gap_case_tus [4];
+
+  function void build_gap_case();
+    longint unsigned state;
+    state = stream.rng.state;
+    stream.set_picture_id(15);
+    for (int p = 0; p < 4; p++) begin
+      ipr_tu t;
+      stream.begin_picture(make_cfg(8, 0, 0, 0), 8);
+      t = stream.plain_tu(0, 0, 8, 0, 0);
+      stream.commit_tu(t);
+      gap_case_tus[p] = t.number;
+    end
+    stream.rng.state = state;
+  endfunction
+
+  function void check_gap_case();
+    foreach (gap_case_tus[k]) begin
+      int done;
+      done = -1;
+      foreach (tu_done[i])
+        if (tu_done[i].record == gap_case_tus[k])
+          done = i;
+      if (done < 0 || tu_done[done].first_cycle < 0)
+        fail($sformatf("gap case: TU %0d of 4 never left", k + 1));
+      else if (tu_done[done].gap_beat >= 0)
+        fail($sformatf("gap case: TU %0d of 4, beat %0d left %0d cycles after beat %0d", k + 1, tu_done[done].gap_beat,
+                       tu_done[done].gap_cycles, tu_done[done].gap_beat - 1));
+      else if (tu_done[done].last_cycle - tu_done[done].first_cycle != 15)
+        fail($sformatf("gap case: TU %0d of 4 did not leave whole", k + 1));
+    end
+  endfunction
+
   function void build_edges();
     ipr_knobs_t knobs;
+    build_gap_case();
     stream.set_picture_id(3);
     knobs = default_knobs();
     knobs.above_right_beyond = 1;
@@ -1327,7 +1666,89 @@ module automatic gandera_ipr_tb;
   // those writes back until the planar TU has read its last group makes it 6 cycles later.
   localparam int HANDOVER_CYCLES = 109;
 
+  // Top of a CTU row
+  // TU D at (32, 0) reads C to its left, C opens a picture whose configuration packet follows B, and
+  // B's bottom row is written back to the line buffer while C is filled. D must leave after C.
+  int top_row_tus [4];
+  int handover_first;
+
+  function void build_top_of_row();
+    ipr_tu t;
+    stream.set_picture_id(0);
+    stream.begin_picture(make_cfg(8, 0, 0, 0), 16);
+    t = stream.plain_tu(0, 0, 8, 0, 0);
+    stream.commit_tu(t);
+    top_row_tus[0] = t.number;
+    t = stream.plain_tu(0, 8, 8, 0, 0);
+    t.avail_above[0] = 1;
+    stream.commit_tu(t);
+    top_row_tus[1] = t.number;
+    stream.begin_picture(make_cfg(64, 0, 0, 0), 32);
+    t = stream.plain_tu(0, 0, 32, 9, 9);
+    stream.commit_tu(t);
+    top_row_tus[2] = t.number;
+    t = stream.plain_tu(32, 0, 32, 26, 26);
+    t.avail_left = 4'hf;
+    stream.commit_tu(t);
+    top_row_tus[3] = t.number;
+  endfunction
+
+  // More small pictures: narrow ones that end in TUs of 4 or 8 reading above or left, and wider
+  // ones whose CTU rows open with TUs of every size and mode class
+  function void build_top_of_row_mix();
+    int widths [9] = '{8, 64, 8, 128, 8, 72, 64, 8, 136};
+    int heights [9] = '{24, 72, 8, 32, 16, 72, 64, 16, 32};
+    int modes [12] = '{9, 26, 0, 1, 10, 2, 18, 34, 17, 26, 0, 10};
+    for (int p = 0; p < 9; p++) begin
+      ipr_knobs_t knobs;
+      knobs = default_knobs();
+      knobs.wide_residual_pct = 0;
+      knobs.colour_transform_pct = 0;
+      knobs.split_pct[1] = (widths[p] == 8) ? 30 + 20 * (p % 3) : 25;
+      knobs.split_pct[2] = 20 + 15 * (p % 4);
+      knobs.split_pct[3] = 10 + 20 * (p % 5);
+      knobs.clear_unit_pct = (p % 3 == 1) ? 30 : 0;
+      for (int k = 0; k < 400; k++) begin
+        stream.luma_modes.push_back(modes[(k + p) % 12]);
+        stream.chroma_modes.push_back(modes[(k * 5 + p + 3) % 12]);
+      end
+      stream.knobs = knobs;
+      stream.whole_picture(make_cfg(widths[p], 0, 0, 0), heights[p]);
+      stream.luma_modes.delete();
+      stream.chroma_modes.delete();
+    end
+  endfunction
+
+  function void check_top_of_row();
+    string names [4] = '{"A, 8x8 at (0,0)", "B, 8x8 at (0,8)", "C, 32x32 at (0,0)", "D, 32x32 at (32,0)"};
+    longint first [4];
+    longint last [4];
+    foreach (first[k]) begin
+      first[k] = -1;
+      last[k] = -1;
+    end
+    foreach (tu_done[i])
+      for (int k = 0; k < 4; k++)
+        if (tu_done[i].record == top_row_tus[k] && tu_done[i].last_cycle >= 0 &&
+            tu_done[i].last_cycle - tu_done[i].first_cycle >= tu_done[i].size * tu_done[i].size / 4 - 1) begin
+          first[k] = tu_done[i].first_cycle;
+          last[k] = tu_done[i].last_cycle;
+        end
+    for (int k = 0; k < 4; k++)
+      if (last[k] < 0)
+        fail($sformatf("top-of-row case: TU %s, command %s, never left", names[k], hex64(stream.tus[top_row_tus[k]].command)));
+    if (first[3] >= 0 && first[3] <= last[2])
+      fail("top-of-row case: D left before C");
+  endfunction
+
   function void build_handover();
+    longint unsigned state;
+    // The picture turns keep the draws that they had without the pictures ahead of them.
+    state = stream.rng.state;
+    build_top_of_row();
+    build_top_of_row_mix();
+    stream.rng.state = state;
+    handover_first = stream.tus.size();
     stream.set_picture_id(11);
     for (int p = 0; p < 9; p++) begin
       int mode;
@@ -1347,7 +1768,7 @@ module automatic gandera_ipr_tb;
     turns = 0;
     foreach (tu_done[i]) begin
       longint interval;
-      if (i == 0 || !tu_done[i].command[22] || tu_done[i].size != 32 || tu_done[i - 1].size != 16 ||
+      if (tu_done[i].record <= handover_first || !tu_done[i].command[22] || tu_done[i].size != 32 || tu_done[i - 1].size != 16 ||
           tu_done[i - 1].command[59:54] != 6'd0)
         continue;
       interval = tu_done[i].first_cycle - tu_done[i - 1].first_cycle;
@@ -1436,7 +1857,10 @@ module automatic gandera_ipr_tb;
     cfg_now = make_cfg(0, 0, 0, 0);
 
     case (test_name)
-      "workload": build_workload();
+      "workload": begin
+        build_workload();
+        gap_check = 1;
+      end
       "random": begin
         build_random(18000, 40);
         cmd_gap_pct = 8;
@@ -1455,17 +1879,28 @@ module automatic gandera_ipr_tb;
       end
       "config": begin
         build_config();
+        gap_check = 1;
         cmd_gap_pct = 10;
         res_gap_pct = 20;
       end
       "reset": begin
         build_reset();
+        strict_reset = 1;
         res_gap_pct = 5;
         rec_stall_pct = 5;
       end
-      "edges": build_edges();
-      "residual": build_residual();
-      "filters": build_filters();
+      "edges": begin
+        build_edges();
+        gap_check = 1;
+      end
+      "residual": begin
+        build_residual();
+        gap_check = 1;
+      end
+      "filters": begin
+        build_filters();
+        gap_check = 1;
+      end
       "overlap": begin
         build_overlap();
         res_gap_pct = 15;
@@ -1473,7 +1908,10 @@ module automatic gandera_ipr_tb;
         burst_pct = 1;
         burst_length = 20;
       end
-      "handover": build_handover();
+      "handover": begin
+        build_handover();
+        gap_check = 1;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1519,6 +1957,8 @@ module automatic gandera_ipr_tb;
       end
     end
 
+    case_label = "";
+    printed = 0;
     if (received.size() > 0)
       fail($sformatf("%0d rec beats that no TU explains", received.size()));
     if (expected.size() > 0) begin
@@ -1537,8 +1977,12 @@ module automatic gandera_ipr_tb;
     end
     if (test_name == "workload")
       print_figures();
-    if (test_name == "handover")
+    if (test_name == "handover") begin
+      check_top_of_row();
       check_handover();
+    end
+    if (test_name == "edges")
+      check_gap_case();
     if (errors == 0)
       $display("BENCH PASS");
     else

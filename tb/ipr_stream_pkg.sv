@@ -543,6 +543,36 @@ package ipr_stream_pkg;
       previous = t;
     endfunction
 
+    function void small_residual(ipr_tu t);
+      for (int plane = 0; plane < 3; plane++)
+        for (int row = 0; row < t.size; row++)
+          for (int column = 0; column < t.size; column++)
+            t.set_residual(plane, row, column, rng.range(-3, 3));
+    endfunction
+
+    // A TU placed by hand, with no flags and small residuals
+    function ipr_tu plain_tu(int xs, int ys, int size, int luma_mode, int chroma_mode);
+      ipr_tu t;
+      t = new_tu(xs, ys, size);
+      t.luma_mode = luma_mode;
+      t.chroma_mode = chroma_mode;
+      small_residual(t);
+      return t;
+    endfunction
+
+    // One 8x8 TU of modes 0/0 with no neighbour, so it predicts 128 and its samples show its residual
+    function ipr_tu single_tu_picture(ipr_cfg_t config_in);
+      ipr_tu t;
+      begin_picture(config_in, 8);
+      t = new_tu(0, 0, 8);
+      for (int plane = 0; plane < 3; plane++)
+        for (int row = 0; row < 8; row++)
+          for (int column = 0; column < 8; column++)
+            t.set_residual(plane, row, column, rng.range(-60, 60));
+      commit_tu(t);
+      return t;
+    endfunction
+
     function ipr_tu random_tu(int xs, int ys, int size);
       ipr_tu t;
       if (rng.chance(knobs.reserved_pct))
