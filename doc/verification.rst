@@ -21,7 +21,29 @@ at random by units, and residuals of every range. It scores every output
 beat in order against the model, checks the reset timing of the ready and
 valid outputs, that a stalled beat holds, that no transfer is lost or
 repeated, and ``xbus_out`` against ``xbus_in`` two cycles earlier in every
-cycle. Every run has a watchdog.
+cycle. Every run has a watchdog. A failure line names the reset or the
+directed case under way.
+
+Reset timing is counted from E, the edge that first samples ``rst_n`` low,
+and H, the first edge that samples it high again. The units are in reset
+at edges E+2 to H+1. In the ``reset`` run ``cmd_ready``, ``res_ready`` and
+``rec_valid`` must be low as sampled at each of those edges, so nothing is
+transferred there, and both readies must be high again at H+2. The other
+runs check only E+3 to H+1 at their power-on reset.
+
+In ``workload``, ``config``, ``edges``, ``residual``, ``filters``,
+``handover`` and the later part of ``reset``, ``rec_ready`` is never held
+low on purpose, and there the beats of a TU must leave on consecutive
+cycles whenever ``rec_ready`` stayed high through the TU and all its
+residual beats were taken before its first beat left. The runs with output
+stalls (``random``, ``stall``, ``overlap``) do not apply this check,
+because the interface document makes no throughput promise after a stall.
+
+The bench tracks the true picture number of every command and residual
+beat that the tile takes, so it predicts the restart after a reset from the
+true numbers and not from the 4-bit ``picture_id``. After every reset of the
+``reset`` run both links must start on the later of the two pictures that
+they offer next.
 
 ================= ==============================================================
 Run               What it covers
@@ -35,9 +57,14 @@ Run               What it covers
 ``stall``         input gaps, back-pressure and long holds on every link
 ``config``        configuration packets between a TU command and its residuals
 ``reset``         reset alone in mid-TU, commands ahead, residuals ahead, a lost
-                  configuration, a reset with a beat held at the output
-``edges``         first CTU row, last CTU of a 3840 row, no neighbours,
-                  above-right bits beyond the width
+                  configuration, a reset with a beat held at the output, then
+                  with both links always offered: resets of 1 to 8 cycles in
+                  mid-picture, the next picture's configuration packet offered
+                  first at E+2, and pictures of one 8x8 TU with the residual
+                  link 10 pictures ahead of the command link and the reverse
+``edges``         four 8x8 pictures whose beats must leave one a cycle, first CTU
+                  row, last CTU of a 3840 row, no neighbours, above-right bits
+                  beyond the width
 ``residual``      transform skip and DPCM at -32768 and 32767 in both
                   directions, colour transform on and off
 ``filters``       strong smoothing on plane 0 only, ``boundary_off``, DC filter
@@ -46,9 +73,14 @@ Run               What it covers
                   mode 21 or 20 that opens the next CTU, and the last 32x32 of
                   a CTU row followed by the first of the next row, with residual
                   gaps and output stalls
-``handover``      picture turns with the output free: a 16x16 planar TU that
-                  closes a picture followed by a 32x32 of mode 10 to 17 that
-                  opens the next, timed from first beat to first beat
+``handover``      first, a 32x32 at (32, 0) that reads the 32x32 to its left
+                  while the 8x8 of the picture before writes its bottom row to
+                  the line buffer, and nine small pictures whose CTU rows open
+                  with TUs of every size and mode class. All of them must
+                  leave. Then picture turns with the output free: a 16x16
+                  planar TU that closes a picture followed by a 32x32 of mode
+                  10 to 17 that opens the next, timed from first beat to first
+                  beat
 ``random`` 40     a top-of-row TU with no unit available handed over while the
                   TU that writes p[N-1][-1] is still in flight, and the TU to
                   its right reading that sample as its corner (design review
@@ -56,7 +88,7 @@ Run               What it covers
                   left out only because sign-off takes at most 12 runs.
 ================= ==============================================================
 
-The ``reset`` run sends 12 pictures (0 to 11), and its last reset is
+The ``reset`` run opens with 12 pictures (0 to 11), and its fifth reset is
 applied once the residual link has passed the second TU of picture 9. The
 command link is held ahead of the configuration packet of picture 11 until
 that reset is over, because the tile needs a configuration packet and a TU
@@ -96,9 +128,32 @@ Reset                     Required before the next reset or the end
 4, configuration lost     a restart and a picture start without configuration
 5, beat held              a restart, and a beat held on the output when the
                           reset is applied
+6 to 13, 1 to 8 cycles    a restart
+14, configuration at E+2  a restart on the picture whose configuration packet
+                          was offered at E+2, and that packet offered there
+15 and 17, links at       a restart with equal numbers
+picture 0
+16, residuals far ahead   a restart with the residuals ahead
+18, commands far ahead    a restart with the residuals behind
 ========================= ====================================================
 
-The run passes with seeds 1 to 40.
+Resets 6 to 18 are applied with both links offered in every cycle and
+``rec_ready`` high. Resets 6 to 13 come in the middle of a picture, while
+both links are inside it. For reset 14 both links wait at the start of a
+picture, and the command link is freed so that the picture's configuration
+packet is offered first at E+2. It must be taken after the reset and the
+picture must run.
+
+Resets 15 to 18 use pictures of one 8x8 TU of modes 0/0 with no
+neighbours, so each TU predicts 128 and its samples show which residuals
+were added. Reset 15 is applied with both links at picture 0 of a segment of
+32 such pictures. The command link then runs up to the configuration packet
+of picture 4 and the residual link up to picture 14, or as far as the tile
+takes them, and reset 16 is applied for 2 cycles with both links offered
+again from the third cycle after it. Resets 17 and 18 do the same with the
+links the other way round. A wrong pairing is reported with the picture
+whose residuals came out. The present RTL stops taking commands 7 pictures
+ahead of the residual link, so reset 18 sees the links 7 pictures apart.
 
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a
