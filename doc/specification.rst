@@ -92,6 +92,9 @@ At most one such sample is in any output beat. A TU at the top of the CTU
 row also keeps the last sample of its above segment, read from the line
 buffer, for the TU that will start to its right, and writes it into entry
 gx + N/4 with its own first write-back beat (which carries no cell corner).
+The sequencer takes it from the answer to the fill's request for the above
+chunk that holds it, which the fill makes before it is done even where its
+walk ends earlier (a 32x32 TU whose two modes have positive horizontal angles).
 Writing it when it is read is too early. At width 200, TU (192,56) of size 8,
 the last of the row above, is still in flight when TU (0,64) reads sample
 (3,63) into entry 1, and its corner for cell (49,15) lands in entry

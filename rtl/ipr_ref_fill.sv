@@ -351,7 +351,11 @@ module ipr_ref_fill (
   logic            slots_kept;
   logic            slot_loading;
   logic            response;
+  logic            stream_over;
   logic            drained;
+  logic [3:0]      request_least;
+  logic            request_owed;
+  logic            late_request;
 
   // With one chunk a segment, both chunks stay in their slots from the first pass to the walk
   assign slots_kept = (chunks == 3'd1);
@@ -361,7 +365,9 @@ module ipr_ref_fill (
   assign request_fire = nb_req_valid && nb_req_ready;
   assign response = tag_valid[1] && nb_rsp_valid;
   assign stream_step = (state == STREAM) && go && chunk_ready;
-  assign drained = !stage_valid && !map_valid && !address_valid && (queue_count == 2'd0) && (tag_valid == 2'd0);
+  assign stream_over = stream_step && (stream_position >= stream_end);
+  assign drained = !stage_valid && !map_valid && !address_valid && (queue_count == 2'd0) && (tag_valid == 2'd0) &&
+                   !late_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -417,7 +423,7 @@ module ipr_ref_fill (
           end
         end
         STREAM: begin
-          if (stream_step && (stream_position >= stream_end)) begin
+          if (stream_over) begin
             state <= FLUSH;
           end
         end
@@ -440,13 +446,30 @@ module ipr_ref_fill (
   // first request goes out while the TU is decoded, since both passes begin with it.
   assign nb_req_valid = (request_count < {request_chunks, 1'b0}) &&
                         ((state == SCAN) ||
-                         (((state == DECODE) || (state == STREAM)) && !slot_reserved[request_count[0]]));
+                         (((state == DECODE) || (state == STREAM)) && !slot_reserved[request_count[0]]) ||
+                         late_request);
   assign nb_req_segment = (request_count < 4'(request_chunks));
   assign nb_req_chunk = (request_count < 4'(request_chunks)) ? 2'(4'(request_chunks) - 4'd1 - request_count) :
                                                                2'(request_count - 4'(request_chunks));
 
   always_ff @(posedge clk) begin
     tag_sequence <= {tag_sequence[0], request_count[2:0]};
+  end
+
+  // The requests go on at least to the above chunk that holds p[N-1][-1] (chunk 1 for N = 32, else
+  // chunk 0), since the sequencer takes that sample from its answer as the corner for the TU to the
+  // right of a TU at the top of a CTU row. A walk that ends before that chunk leaves the request to
+  // FLUSH, where a registered flag raises it, and the fill is done only once it is answered.
+  assign request_least = 4'(request_chunks) + ((request_size == 2'd3) ? 4'd2 : 4'd1);
+  // A request up to that chunk is still owed after this cycle
+  assign request_owed = ((request_count + 4'd1) < request_least) || ((request_count < request_least) && !request_fire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_request <= 1'b0;
+    end else begin
+      late_request <= request_owed && ((state == FLUSH) || stream_over);
+    end
   end
 
   always_ff @(posedge clk) begin
