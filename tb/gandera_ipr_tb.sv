@@ -184,9 +184,8 @@ module automatic gandera_ipr_tb;
   // Failures name the case under way, and each case prints its own first 30
   string case_label = "";
 
-  // The reset run holds the tile to the full reset timing, from E+2 to H+2. The other runs check
-  // only the edges on which the two timings agree, E+3 to H+1.
-  bit strict_reset = 0;
+  // Every run holds the tile to the full reset timing, from E+2 to H+2
+  bit strict_reset = 1;
 
   // Beat gaps are judged where rec_ready is never low on purpose
   bit gap_check = 0;
@@ -710,7 +709,7 @@ module automatic gandera_ipr_tb;
       fail($sformatf("xbus_out at cycle %0d is not xbus_in of two cycles before", cycle));
 
     // A beat offered and not taken must stay
-    if (acted && !in_reset && last_rec_valid && !last_rec_ready) begin
+    if (acted && !in_reset && !reset_history[1] && last_rec_valid && !last_rec_ready) begin
       if (rec_valid !== 1'b1 || rec_data !== last_rec_data || rec_picture_start !== last_rec_start)
         fail($sformatf("rec beat changed or withdrawn before its transfer at cycle %0d", cycle));
     end
@@ -1885,7 +1884,6 @@ module automatic gandera_ipr_tb;
       end
       "reset": begin
         build_reset();
-        strict_reset = 1;
         res_gap_pct = 5;
         rec_stall_pct = 5;
       end
