@@ -182,3 +182,25 @@ include scripts/clocks.mk
 
 clean:
 	rm -rf $(FLOW_WORK)
+
+# Interval and latency sweep over TU pairs (tests/pairs). PAIRS_QUICK=1 runs a sample, and
+# PAIRS_CASES runs a case file of its own.
+PAIRS_JOBS ?= 5
+PAIRS_QUICK ?=
+PAIRS_CASES ?=
+PAIRS_BUILD := build/pairs
+PAIRS_OUT ?= $(PAIRS_BUILD)/run
+PAIRS_SIM := $(PAIRS_BUILD)/obj/pairs_sim
+PAIRS_SOURCES := $(wildcard tb/models/*.v) $(RTL_FILES) model/ipr_model_pkg.sv tb/ipr_stream_pkg.sv tests/pairs/pairs_tb.sv
+
+$(PAIRS_SIM): $(PAIRS_SOURCES) $(DESIGN_JSON)
+	@mkdir -p $(PAIRS_BUILD)
+	verilator --binary --timing -O2 -j $(PAIRS_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pairs_tb -Mdir $(PAIRS_BUILD)/obj -o pairs_sim \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" $(PAIRS_SOURCES) > $(PAIRS_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(PAIRS_BUILD)/build.log; exit 1; }
+
+.PHONY: pairs
+pairs: $(PAIRS_SIM)
+	python3 tests/pairs/run_pairs.py --sim $(PAIRS_SIM) --jobs $(PAIRS_JOBS) --out $(PAIRS_OUT) \
+	  $(if $(PAIRS_QUICK),--quick) $(if $(PAIRS_CASES),--cases $(PAIRS_CASES))

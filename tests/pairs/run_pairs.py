@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+"""Pair sweep driver: writes the case lists, runs the harness in shards and reports the worst figures."""
+
+import argparse
+import concurrent.futures
+import itertools
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+MODES = range(35)
+ALL_PAIRS = [(luma, chroma) for luma in MODES for chroma in MODES]
+
+# Availability, bits 17:1 of the command in hex
+LEFT_UNITS = {4: 0x10, 8: 0x10, 16: 0x30, 32: 0xF0}
+BELOW_LEFT_UNITS = {4: 0x1, 8: 0x1, 16: 0x3, 32: 0xF}
+ABOVE_UNITS = {4: 0x100, 8: 0x100, 16: 0x300, 32: 0xF00}
+ABOVE_RIGHT_UNITS = {4: 0x1000, 8: 0x1000, 16: 0x3000, 32: 0xF000}
+
+
+def line(name, width, smoothing, late, tus):
+    fields = [name, str(width), str(smoothing), str(late), str(len(tus))]
+    for size, x, y, luma, chroma, avail in tus:
+        fields += [str(size), str(x), str(y), str(luma), str(chroma), format(avail, "x")]
+    return " ".join(fields)
+
+
+# Independent 32x32 pairs. "mid": the second TU is not at the top of a CTU row, so its fill starts a
+# cycle after the first TU starts predicting. "top": both at the top of the row, so the second waits
+# for the first TU's pending corner. "scan" adds a first pass (strong smoothing and above units
+# marked available), and those cases are timing only, since the above units were not sent.
+def independent(group, first, second):
+    name = f"{group}:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+    top = group.startswith("top")
+    scan = group.endswith("scan")
+    place_a = (0, 0) if top else (32, 0)
+    place_b = (32, 0) if top else (0, 32)
+    avail = 0xF00 if scan else 0
+    return line(name, 64, int(scan), 0,
+                [(32, *place_a, *first, 0), (32, *place_b, *second, avail)])
+
+
+# A pair where the second TU reads nothing of the first by its bits, in a 32-wide picture, where the
+# second TU at the top of a CTU row still waits for the first because it holds p[N-1][-1]
+def corner_rule(first, second):
+    name = f"w32:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+    return line(name, 32, 0, 0, [(32, 0, 32, *first, 0), (32, 0, 64, *second, 0)])
+
+
+# Dependent pairs of size N. "left": B at (N,0) reads A at (0,0) through its left units. "right": B at
+# (0,N) reads A at (N,0) through its above-right units, with its above units marked as well.
+# "full" also marks the below-left units, so that no first pass is needed; the units that A does not
+# hold were not sent, so those cases are timing only.
+def dependent(size, geometry, full, first, second):
+    name = f"dep{size}_{geometry}{'_full' if full else ''}:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+    if geometry == "left":
+        place_a, place_b = (0, 0), (size, 0)
+        avail = LEFT_UNITS[size]
+    else:
+        place_a, place_b = (size, 0), (0, size)
+        avail = ABOVE_RIGHT_UNITS[size] | ABOVE_UNITS[size]
+    if full:
+        avail |= BELOW_LEFT_UNITS[size] | LEFT_UNITS[size]
+    return line(name, 64, 0, 1, [(size, *place_a, *first, 0), (size, *place_b, *second, avail)])
+
+
+def checked(rng, count):
+    """Legal pairs with residuals, scored against the model."""
+    cases = []
+    for number in range(count):
+        first = (rng.randrange(35), rng.randrange(35))
+        second = (rng.randrange(35), rng.randrange(35))
+        kind = number % 3
+        if kind == 0:
+            cases.append(independent("mid", first, second))
+        elif kind == 1:
+            cases.append(independent("top", first, second))
+        else:
+            size = (4, 8, 16, 32)[number % 4]
+            cases.append(dependent(size, "left", False, first, second))
+    return cases
+
+
+def build_cases(quick, seed):
+    rng = random.Random(seed)
+    timing = []
+
+    # Independent 32x32 pairs. The mid group is exhaustive, with the luma and chroma contexts
+    # swapped together counted once, since the two contexts are built alike at N = 32.
+    if quick:
+        sample = rng.sample(list(itertools.product(ALL_PAIRS, ALL_PAIRS)), 3000)
+        timing += [independent("mid", a, b) for a, b in sample]
+    else:
+        for a in ALL_PAIRS:
+            for b in ALL_PAIRS:
+                if (a[0], a[1], b[0], b[1]) <= (a[1], a[0], b[1], b[0]):
+                    timing.append(independent("mid", a, b))
+
+    # Other placements: every second TU after the first TUs that gave the longest mid intervals in
+    # the full sweep of this tree, and random pairs
+    leaders = [(21, 29), (2, 20), (24, 18), (26, 4), (18, 33), (17, 17), (0, 0), (10, 10)]
+    for group in ("top", "mid_scan", "top_scan"):
+        for a in (leaders[:2] if quick else leaders):
+            timing += [independent(group, a, b) for b in (rng.sample(ALL_PAIRS, 100) if quick else ALL_PAIRS)]
+        for _ in range(300 if quick else 4000):
+            timing.append(independent(group, rng.choice(ALL_PAIRS), rng.choice(ALL_PAIRS)))
+    for a in ((0, 0), (10, 26)):
+        timing += [corner_rule(a, b) for b in (rng.sample(ALL_PAIRS, 50) if quick else ALL_PAIRS)]
+
+    # Dependent pairs: every second TU after a few first TUs, and every first TU before a few
+    # second TUs
+    firsts = [(0, 0), (17, 17)] if quick else [(0, 0), (17, 17), (34, 2), (10, 26)]
+    for size in (4, 8, 16, 32):
+        for geometry in ("left", "right"):
+            for full in (False, True):
+                for a in firsts:
+                    seconds = rng.sample(ALL_PAIRS, 60) if quick else ALL_PAIRS
+                    timing += [dependent(size, geometry, full, a, b) for b in seconds]
+        for b in ((34, 34), (2, 2), (0, 0), (18, 18)):
+            timing += [dependent(size, "left", False, a, b) for a in (rng.sample(ALL_PAIRS, 30) if quick else ALL_PAIRS)]
+
+    return timing, checked(rng, 150 if quick else 1500)
+
+
+FIELD = re.compile(r"(\w+)=(-?\d+)")
+
+
+def parse(text):
+    """Records of one shard's log, and the problems found in it."""
+    records = []
+    problems = []
+    done = False
+    depth = None
+    for raw in text.splitlines():
+        if raw.startswith("CASE "):
+            parts = raw.split()
+            if len(parts) < 3:
+                problems.append(f"unparsable: {raw}")
+                continue
+            fields = dict(FIELD.findall(" ".join(parts[2:])))
+            expected = {"first_a", "last_a", "first_b", "interval", "latency_rec", "latency_res",
+                        "paced_latency_rec", "late_ok", "mismatches", "hang"}
+            if not expected <= fields.keys():
+                problems.append(f"unparsable: {raw}")
+                continue
+            record = {key: int(value) for key, value in fields.items()}
+            record["name"] = parts[1]
+            records.append(record)
+            if record["hang"]:
+                problems.append(f"hang: {parts[1]}")
+            if record["mismatches"]:
+                problems.append(f"{record['mismatches']} mismatches: {parts[1]}")
+            if not record["late_ok"]:
+                problems.append(f"late residuals did not leave {depth} cycles after the port: {parts[1]}")
+        elif raw.startswith("CALIBRATION "):
+            fields = dict(FIELD.findall(raw))
+            depth = int(fields.get("depth", -1))
+        elif raw.startswith("DONE "):
+            fields = dict(FIELD.findall(raw))
+            done = True
+            if int(fields.get("errors", 1)) != 0:
+                problems.append(f"harness errors: {raw}")
+        elif raw.startswith(("BAD", "ERROR", "%Error", "%Warning")):
+            problems.append(raw)
+    if not done:
+        problems.append("no DONE line")
+    return records, problems, depth
+
+
+def run_shard(simulator, path, check):
+    arguments = [simulator, f"+cases={path}"] + ([] if check else ["+nocheck"])
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    log = path[:-4] + ".log"
+    with open(log, "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    records, problems, depth = parse(result.stdout + result.stderr)
+    if result.returncode != 0:
+        problems.append(f"exit status {result.returncode}")
+    return records, [f"{os.path.basename(path)}: {p}" for p in problems], depth
+
+
+def write_shards(folder, stem, cases, count):
+    paths = []
+    size = (len(cases) + count - 1) // count
+    for index in range(count):
+        chunk = cases[index * size:(index + 1) * size]
+        if not chunk:
+            continue
+        path = os.path.join(folder, f"{stem}_{index:03d}.txt")
+        with open(path, "w") as handle:
+            handle.write("\n".join(chunk) + "\n")
+        paths.append(path)
+    return paths
+
+
+def worst(records, key, select):
+    chosen = [r for r in records if select(r["name"])]
+    if not chosen:
+        return None, 0
+    top = max(chosen, key=lambda r: r[key])
+    return top, len(chosen)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True)
+    parser.add_argument("--jobs", type=int, default=5)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--quick", action="store_true")
+    parser.add_argument("--cases", help="run this case file instead of the sweep")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for name in os.listdir(args.out):
+        if name.endswith((".txt", ".log")):
+            os.remove(os.path.join(args.out, name))
+
+    start = time.time()
+    if args.cases:
+        with open(args.cases) as handle:
+            cases = [text.rstrip("\n") for text in handle if text.strip()]
+        jobs = [(path, True) for path in write_shards(args.out, "given", cases, args.jobs)]
+        total = len(cases)
+    else:
+        timing, scored = build_cases(args.quick, args.seed)
+        shards = args.jobs * (2 if args.quick else 12)
+        jobs = [(path, False) for path in write_shards(args.out, "timing", timing, shards)]
+        jobs += [(path, True) for path in write_shards(args.out, "checked", scored, args.jobs)]
+        total = len(timing) + len(scored)
+    print(f"{total} cases in {len(jobs)} shards, {args.jobs} at a time", flush=True)
+
+    records = []
+    problems = []
+    depths = set()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_shard, args.sim, path, check) for path, check in jobs]
+        for future in concurrent.futures.as_completed(futures):
+            shard_records, shard_problems, depth = future.result()
+            records += shard_records
+            problems += shard_problems
+            depths.add(depth)
+    if len(records) != total:
+        problems.append(f"{total} cases sent, {len(records)} reported")
+
+    print(f"{len(records)} cases in {time.time() - start:.0f} s, residual port to output {sorted(depths)} cycles")
+    print()
+    print(f"{'Figure':<44} {'Cases':>8} {'Worst':>6}  Pair")
+    rows = [
+        ("32x32 interval, mid of CTU row", "interval", lambda n: n.startswith("mid:")),
+        ("32x32 interval, top of CTU row", "interval", lambda n: n.startswith("top:")),
+        ("32x32 interval, mid, first pass", "interval", lambda n: n.startswith("mid_scan:")),
+        ("32x32 interval, top, first pass", "interval", lambda n: n.startswith("top_scan:")),
+        ("32x32 interval, corner rule at width 32", "interval", lambda n: n.startswith("w32:")),
+        ("4x4 dependent interval (tu4_dep_cycles)", "interval", lambda n: n.startswith("dep4_")),
+    ]
+    for size in (4, 8, 16, 32):
+        rows.append((f"{size}x{size} dependent, last rec to first rec", "latency_rec",
+                     lambda n, s=size: n.startswith(f"dep{s}_")))
+        rows.append((f"{size}x{size} dependent, last residual to first rec", "latency_res",
+                     lambda n, s=size: n.startswith(f"dep{s}_")))
+    for title, key, select in rows:
+        top, count = worst(records, key, select)
+        if top is None:
+            print(f"{title:<44} {0:>8} {'-':>6}")
+        else:
+            print(f"{title:<44} {count:>8} {top[key]:>6}  {top['name']}")
+
+    if problems:
+        print()
+        print(f"FAIL: {len(problems)} problems")
+        for problem in problems[:40]:
+            print(f"  {problem}")
+        return 1
+    print()
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
