@@ -3,23 +3,29 @@
 
 // What sets the interval of two 32x32 TUs
 //
-// The next TU issues its first group once its reference files are written and the last group of
-// the TU before has issued, so two independent 32x32 TUs leave 256 cycles apart plus however long
-// the fill of the second runs past the last group of the first. The fill starts a cycle after the
-// first TU starts predicting, or, when both TUs sit at the top of a CTU row, once the first TU's
-// first beat is written back (the pending top corner). The fill then walks 4N + 1 positions two a
-// cycle, after a first pass over all eight chunks when the far below-left unit is unavailable and
-// another unit is available, or when strong smoothing may apply to plane 0. Its writes stall while
-// they fall in the window of entries that the first TU still reads, which follows the strip being
-// predicted, and the array is placed clear of that window only when both arrays fit in the 65
-// entries together.
+// The second TU issues its first group once its reference files are written and the last group of
+// the first TU has issued, so two independent 32x32 TUs leave 256 cycles apart plus however long
+// the second fill runs past that last group. The fill starts a cycle after the first TU starts
+// predicting, or, when both sit at the top of a CTU row, once the first TU's first beat is written
+// back (the pending top corner). It may run a first pass over all eight chunks (far below-left unit
+// unavailable with another unit available, or strong smoothing possible on plane 0), and then walks
+// the 4N + 1 positions two a cycle up to the last one that a context needs. Its writes stall while
+// they fall in the window that the first TU still reads. When the two arrays do not fit in the 65
+// entries together, the new array lands 2N + 1 = 65 entries up, on the same entries as the first.
 //
-// The fill reads the availability bits only through that first-pass decision and its substitution
-// values, and a TU that reads none of the TU before is handed over regardless of its other bits.
-// The modes enter through class, angle sign and size (array depth, height, needed stream end,
-// projection) and, for the TU before, through the live window of each strip. Every angular mode
-// has its own class and angle, so the sweep covers every mode pair rather than classes of modes,
-// once without a first pass and once with one, for both placements of the pair.
+// Both passes start long before the first TU's last group, so the worst case is a fill whose first
+// write waits for the first TU's last strip and whose walk then runs its whole length: 256, plus a
+// cycle for the reads to end, 65 for the walk and 4 for the write pipeline (326). The first write
+// is position 0, p[-1][2N-1], only for a context of mode 2, and the walk reaches position 128 only
+// for a context of mode 34, so the second TU needs modes 2 and 34. The first TU then has to read
+// that entry in its last strip in the mode 2 context (mode 2 itself, or 18 to 25, which read entry
+// -1 up to the end) and free the mode 34 context in time.
+//
+// The fill sees the availability bits only through the first-pass decision and its values, and a
+// TU that reads nothing of the TU before is handed over whatever its other bits say. Every angular
+// mode has its own class and angle, so modes are swept one by one, not by class. The luma and
+// chroma contexts are built alike at N = 32 apart from the first-pass decision, so a pair and the
+// pair with both contexts swapped take the same time.
 
 module automatic pairs_tb;
 

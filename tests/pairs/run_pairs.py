@@ -222,7 +222,7 @@ def main():
     start = time.time()
     if args.cases:
         with open(args.cases) as handle:
-            cases = [text.rstrip("\n") for text in handle if text.strip()]
+            cases = [text.rstrip("\n") for text in handle if text.strip() and not text.startswith("#")]
         jobs = [(path, True) for path in write_shards(args.out, "given", cases, args.jobs)]
         total = len(cases)
     else:
