@@ -43,6 +43,13 @@ def independent(group, first, second):
                 [(32, *place_a, *first, 0), (32, *place_b, *second, avail)])
 
 
+# The mid pair behind a 32x32 TU at (0,0), so that the first TU of the pair starts on a reference file
+# and transpose path already in use
+def led(lead, first, second):
+    name = f"lead{lead[0]}/{lead[1]}:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+    return line(name, 64, 0, 0, [(32, 0, 0, *lead, 0), (32, 32, 0, *first, 0), (32, 0, 32, *second, 0)])
+
+
 # A pair where the second TU reads nothing of the first by its bits, in a 32-wide picture, where the
 # second TU at the top of a CTU row still waits for the first because it holds p[N-1][-1]
 def corner_rule(first, second):
@@ -107,6 +114,10 @@ def build_cases(quick, seed):
             timing += [independent(group, a, b) for b in (rng.sample(ALL_PAIRS, 100) if quick else ALL_PAIRS)]
         for _ in range(300 if quick else 4000):
             timing.append(independent(group, rng.choice(ALL_PAIRS), rng.choice(ALL_PAIRS)))
+    worst_pairs = [((a, c), (2, 34)) for a in (2, 18, 19, 20, 21, 22, 23, 24, 25) for c in range(27, 35)]
+    worst_pairs += [(rng.choice(ALL_PAIRS), rng.choice(ALL_PAIRS)) for _ in range(40 if quick else 400)]
+    for lead in ((0, 0), (10, 10), (2, 34), (34, 2)):
+        timing += [led(lead, a, b) for a, b in worst_pairs]
     for a in ((0, 0), (10, 26)):
         timing += [corner_rule(a, b) for b in (rng.sample(ALL_PAIRS, 50) if quick else ALL_PAIRS)]
 
@@ -254,6 +265,7 @@ def main():
         ("32x32 interval, top of CTU row", "interval", lambda n: n.startswith("top:")),
         ("32x32 interval, mid, first pass", "interval", lambda n: n.startswith("mid_scan:")),
         ("32x32 interval, top, first pass", "interval", lambda n: n.startswith("top_scan:")),
+        ("32x32 interval, mid, behind a leading TU", "interval", lambda n: n.startswith("lead")),
         ("32x32 interval, corner rule at width 32", "interval", lambda n: n.startswith("w32:")),
         ("4x4 dependent interval (tu4_dep_cycles)", "interval", lambda n: n.startswith("dep4_")),
     ]
