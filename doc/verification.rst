@@ -76,11 +76,14 @@ Run               What it covers
 ``handover``      first, a 32x32 at (32, 0) that reads the 32x32 to its left
                   while the 8x8 of the picture before writes its bottom row to
                   the line buffer, and nine small pictures whose CTU rows open
-                  with TUs of every size and mode class. All of them must
-                  leave. Then picture turns with the output free: a 16x16
-                  planar TU that closes a picture followed by a 32x32 of mode
-                  10 to 17 that opens the next, timed from first beat to first
-                  beat
+                  with TUs of every size and mode class. A 320-wide picture
+                  follows whose CTUs each end in a 32x32 with no neighbours
+                  and modes 2 to 9, and the first of these asks late for the
+                  above chunk holding p[31][-1] because a bottom-row
+                  write-back has the line buffer. All of them must leave.
+                  Then picture turns with the output free: a 16x16 planar TU
+                  that closes a picture followed by a 32x32 of mode 10 to 17
+                  that opens the next, timed from first beat to first beat
 ``random`` 40     a top-of-row TU with no unit available handed over while the
                   TU that writes p[N-1][-1] is still in flight, and the TU to
                   its right reading that sample as its corner (design review

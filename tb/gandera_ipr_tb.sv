@@ -1740,12 +1740,80 @@ module automatic gandera_ipr_tb;
       fail("top-of-row case: D left before C");
   endfunction
 
+  // Late corner request
+  // Each CTU of a 320-wide picture ends in a 32x32 at (64 * c + 32, 0) with no neighbours and both
+  // modes in 2 to 9, so its fill walk covers only the left side and ends before the above chunk that
+  // holds p[31][-1]. The fill must still ask for that chunk, because the next TU at the top of the row
+  // waits for the corner taken from the answer. For the 32x32 of modes 3/3 the bottom row of the
+  // 16x16 before it is written back in the one cycle where the walk could ask, so the request goes out
+  // late. Against their write-backs the other 32x32s reach that cycle from 3 cycles later to 6 earlier,
+  // so one of them still meets it if the timing moves a few cycles. The 16x16 modes move it as well,
+  // so they are fixed too.
+  localparam int LATE_CTUS = 5;
+  int late_modes [LATE_CTUS][5][2] = '{
+    '{'{8, 25}, '{6, 29}, '{12, 10}, '{5, 3}, '{3, 3}},
+    '{'{16, 27}, '{3, 7}, '{4, 9}, '{12, 22}, '{2, 2}},
+    '{'{13, 26}, '{8, 6}, '{34, 13}, '{30, 9}, '{4, 4}},
+    '{'{29, 12}, '{2, 15}, '{28, 27}, '{22, 17}, '{5, 5}},
+    '{'{14, 2}, '{8, 26}, '{2, 21}, '{5, 17}, '{6, 6}}};
+  int late_tus [$];
+
+  function void build_late_request();
+    ipr_tu t;
+    stream.begin_picture(make_cfg(320, 0, 0, 0), 32);
+    for (int c = 0; c < LATE_CTUS; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        t = stream.plain_tu(64 * c + 16 * (q % 2), 16 * (q / 2), 16, late_modes[c][q][0], late_modes[c][q][1]);
+        stream.geometric_availability(t);
+        stream.commit_tu(t);
+        late_tus.push_back(t.number);
+      end
+      t = stream.plain_tu(64 * c + 32, 0, 32, late_modes[c][4][0], late_modes[c][4][1]);
+      stream.commit_tu(t);
+      late_tus.push_back(t.number);
+    end
+
+    // The last 32x32 is followed by the first TU of the next picture
+    stream.begin_picture(make_cfg(8, 0, 0, 0), 8);
+    t = stream.plain_tu(0, 0, 8, 0, 0);
+    stream.commit_tu(t);
+    late_tus.push_back(t.number);
+  endfunction
+
+  function bit in_late_request(int record);
+    return late_tus.size() > 0 && record >= late_tus[0] && record <= late_tus[$];
+  endfunction
+
+  function void check_late_request();
+    bit left [int];
+    foreach (tu_done[i])
+      if (in_late_request(tu_done[i].record) && tu_done[i].last_cycle >= 0 &&
+          tu_done[i].last_cycle - tu_done[i].first_cycle >= tu_done[i].size * tu_done[i].size / 4 - 1)
+        left[tu_done[i].record] = 1;
+    foreach (late_tus[k]) begin
+      ipr_tu t;
+      ipr_tu ahead;
+      t = stream.tus[late_tus[k]];
+      if (left.exists(t.number))
+        continue;
+      ahead = stream.tus[late_tus[(k > 0) ? k - 1 : 0]];
+      if (k > 0 && ahead.size == 32)
+        fail($sformatf("late-request case: %0dx%0d at (%0d,%0d), command %s, never left, waiting for the corner of the 32x32 of modes %0d/%0d at (%0d,0)",
+                       t.size, t.size, t.x, t.y, hex64(t.command), ahead.luma_mode, ahead.chroma_mode, ahead.x));
+      else
+        fail($sformatf("late-request case: %0dx%0d at (%0d,%0d), command %s, never left", t.size, t.size, t.x, t.y,
+                       hex64(t.command)));
+      break;
+    end
+  endfunction
+
   function void build_handover();
     longint unsigned state;
     // The picture turns keep the draws that they had without the pictures ahead of them.
     state = stream.rng.state;
     build_top_of_row();
     build_top_of_row_mix();
+    build_late_request();
     stream.rng.state = state;
     handover_first = stream.tus.size();
     stream.set_picture_id(11);
@@ -1941,6 +2009,8 @@ module automatic gandera_ipr_tb;
         break;
       end
       if (cycle - last_activity > 5000) begin
+        if (in_late_request((expected.size() > 0) ? tu_done[expected[0].tu].record : res_tu))
+          case_label = "late-request case";
         fail($sformatf("watchdog: no transfer for 5000 cycles at cycle %0d (packet %0d of %0d, TU %0d of %0d, %0d beats expected)",
                        cycle, cmd_index, stream.packets.size(), res_tu, stream.tus.size(), expected.size()));
         break;
@@ -1977,6 +2047,7 @@ module automatic gandera_ipr_tb;
       print_figures();
     if (test_name == "handover") begin
       check_top_of_row();
+      check_late_request();
       check_handover();
     end
     if (test_name == "edges")
