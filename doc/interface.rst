@@ -336,12 +336,30 @@ the second reads no sample of the first leave 256 cycles apart (first beat to
 first beat). A 4x4 TU that reads the edge of the 4x4 TU before it leaves at
 most 14 cycles after that TU's first beat.
 
-As built, two such 32x32 TUs leave 256 cycles apart when their reference
-arrays fit in the reference files together, for example two TUs of mode 10
-or 26, and up to 307 cycles apart in the bench workload when they do not.
-The beats of one TU leave on consecutive cycles. The dependent 4x4 TU leaves
-33 cycles after the one before. The specification document gives the
-causes under "Throughput as built".
+As built, with ``rec_ready`` high and the TU's residuals in, the beats of
+one TU leave on consecutive cycles. The other figures, the worst over every
+pair of luma and chroma modes of both TUs (``make pairs``), are these.
+
+============================================ ======= ===============================
+Case                                         Cycles  Worst pair
+============================================ ======= ===============================
+Two independent 32x32 TUs, first beat to     326     modes 0/18 at (32,0), then
+first beat                                           34/2 at (0,32), 64 wide
+The same in a picture exactly 32 wide, the   374     modes 0/0 at (0,32), then 0/34
+second at the top of a CTU row                       at (0,64)
+A 4x4 TU reading the 4x4 TU before it,       33      modes 10/26, then 32/19
+first beat to first beat
+Last residual beat of a TU at the port to    34, 53, modes 32/19, 0/33, 34/6 and
+the first beat of the next TU that reads     82, 134 34/13 in the second TU, for
+its edge (4x4, 8x8, 16x16, 32x32)                    N = 4, 8, 16, 32
+============================================ ======= ===============================
+
+Two independent 32x32 TUs leave exactly 256 cycles apart only when their
+reference arrays fit in the reference files together. The latency figures
+hold when the first TU's residual beats arrive last, one a cycle, so that
+its prediction waits for each of them. A residual beat then leaves the rec
+port 4 cycles after the residual port takes it. The specification document
+gives the causes under "Throughput as built".
 
 Where requests meet
 -------------------

@@ -267,38 +267,33 @@ registers of the predictor, so the next fill can overwrite the file.
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
-The bench measures the intervals at the output with ``rec_ready`` high
-(``test=workload``).
+The intervals are measured at the output with ``rec_ready`` high and the
+inputs always offered. ``make pairs`` sweeps them over every pair of modes,
+and the bench's workload run contains the worst pairs and prints their
+figures.
 
-=========== ====================== ====================== ==========================================
-Commit      ``tu32_cycles``        ``tu4_dep_cycles``     Change
-=========== ====================== ====================== ==========================================
-a9ba843     409                    36                     before these changes
-b2086eb     330                    36                     sequencer counts available units only
-30481e5     307                    36                     back-to-back issue, overlapped transpose
-                                                          path, array placement
-35bf669     307                    33                     first-pass chunks kept for 4x4 and 8x8
-feb76e4     307                    33                     placement and next start from registers
-9eab4d9     307                    33                     request size in a register of its own
-=========== ====================== ====================== ==========================================
-
-Before b2086eb the sequencer held an independent 32x32 until the TU before
-had written back its last beat, because it took the whole square of that
-TU as read even where the availability bits were clear, and two top-row
-TUs never overlapped. The 409 cycles were the 285 that the TU before took
-to leave (two empty cycles in every 16, from the bank writes), the 79 of
-the fill and the 45 from the start of prediction to the first beat.
-
-Now the next fill runs under the prediction of the TU before, and the next
+The next fill runs under the prediction of the TU before, and the next
 TU issues its first group right after the last group of that TU. Two 32x32
 TUs whose arrays fit in a reference file together, such as two of mode 10
-or 26, leave exactly 256 cycles apart, and about two in five of the
-independent pairs in the workload do. In the other pairs the new array
-needs entries that the TU before reads until its last strip, so the fill
-finishes 1 to 51 cycles after that TU's last group and the new TU starts
-that much later. The worst is a TU of mode 26 with chroma mode 4 followed
-by a TU of mode 10 with chroma mode 34, whose chroma array takes all 65
-entries.
+or 26, leave exactly 256 cycles apart. Otherwise the new array is placed on
+the entries of the array in use, and each of its writes waits until the TU
+before no longer reads that entry, so the interval is 256 plus however long
+the fill runs past that TU's last group. ``make pairs`` measures every pair
+of luma and chroma modes of both TUs (751,425 pairs in the middle of a CTU
+row, with samples of the other placements). On the RTL of 95aa625 1,921 of
+the mid-row pairs take 256 cycles, 27,459 take more than 307, and the worst
+take 326. In the worst pair (modes 0/18 at (32,0), then 34/2 at (0,32) in a
+picture 64 wide) mode 2 makes p[-1][63] the first position of the new
+array, which the TU before reads through its last strip in the mode-2
+context, and mode 34 needs the walk to run to p[63][-1]. The fill waits
+for that strip and then walks all 65 positions: 256 cycles, 1 until the
+reads end, 65 for the walk and 4 through the write pipeline.
+
+A picture exactly 32 wide is slower. A TU at the top of a CTU row is handed
+over only once the corner p[N-1][-1] of the TU before it is captured, and
+with one TU a row that TU is the one just above, so the new TU waits for
+its whole write-back even where it reads nothing of it. The worst pair there
+(modes 0/0 at (0,32), then 0/34 at (0,64)) takes 374 cycles.
 Meeting 256 for every pair needs prediction to start on a partly written
 array, with each group waiting for its entries, which is not built.
 
@@ -307,7 +302,20 @@ over in the cycle after the last write-back beat of the one before, its
 fill asks for both chunks and has them two cycles later, walks them and
 writes the file, and prediction takes 10 cycles from its start to the first
 beat. Of the 33 cycles, 4 are the beats of the TU before, 19 the hand-over
-and the fill, and 10 the prediction. Meeting 14 cycles needs the next TU
+and the fill, and 10 the prediction. Over every pair of modes the worst is
+33 cycles (modes 10/26, then 32/19).
+
+The same path sets the latency from the last residual beat of a TU at the
+port to the first beat of the next TU that reads its edge. ``make pairs``
+measures it with the first TU's residual beats arriving last, one a cycle,
+so that each leaves the rec port 4 cycles after the residual port takes
+it. The worst over every pair of modes is 34, 53, 82 and 134 cycles for
+4x4, 8x8, 16x16 and 32x32, each with a second TU whose mode needs the whole
+walk (mode 34, or 32 and 33 at the small sizes). At 32x32 the 134 cycles
+are the 4 of the residual path, 84 of the fill (11 for the first pass,
+since the far below-left unit is unavailable, and the walk to p[63][-1])
+and 46 from the start of prediction to the first beat. The plan's budget
+is 10. Meeting 14 cycles needs the next TU
 filled before the one before leaves, with a write-back port from
 reconstruction into the reference fill for the edge, as the plan
 describes, and is open.
