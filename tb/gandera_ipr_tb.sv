@@ -90,6 +90,8 @@ module automatic gandera_ipr_tb;
   int res_hold_at = -1;          // TU index not yet started
   int reset_request = 0;         // cycles of rst_n low to apply
   bit rec_hold_low = 0;          // rec_ready forced low
+  int res_late_tu = -1;          // beats of this TU and later, but its first, wait for res_late_until
+  longint res_late_until = 0;
   bit scenario_done = 1;
 
   // Scoreboard types
@@ -620,6 +622,8 @@ module automatic gandera_ipr_tb;
   function bit res_allowed();
     if (res_tu >= stream.tus.size())
       return 0;
+    if (res_late_tu >= 0 && res_tu >= res_late_tu && !(res_tu == res_late_tu && res_beat == 0) && cycle < res_late_until)
+      return 0;
     if (res_beat == 0) begin
       if (res_hold_at >= 0 && res_tu >= res_hold_at)
         return 0;
@@ -918,6 +922,115 @@ module automatic gandera_ipr_tb;
     for (int column = 0; column < 60; column++)
       stream.ctu(column, 1);
   endfunction
+
+  // Worst pairs
+  // The slowest pairs of the pair sweep (make pairs), named in its notation, each in a picture of
+  // its own behind the random stream. The sweep starts every case from a 4-cycle reset with both
+  // links offered from the start and rec_ready high, so each case here does the same once the tile
+  // has drained. The dependent pairs run a second time with late residuals, as the sweep times its
+  // latency. Beats of the first TU after its first wait until the cycle at which its last beat left
+  // in the first run, so the prediction waits for every beat, and then come one a cycle.
+  localparam int WORST_PAIRS = 7;
+  localparam int WORST_RESET = 4;
+  string worst_names [WORST_PAIRS] = '{"mid:0/18-34/2", "top:26/18-34/2", "w32:0/0-0/34", "dep4_left:10/26-32/19",
+                                       "dep8_left:0/0-0/33", "dep16_left:3/22-34/6", "dep32_left:11/18-34/13"};
+  int worst_widths [WORST_PAIRS] = '{64, 64, 32, 64, 64, 64, 64};
+
+  // Size, x, y, luma and chroma mode, and bits 17:1 of the command for both TUs
+  int worst_tus [WORST_PAIRS][2][6] = '{
+    '{'{32, 32, 0, 0, 18, 0}, '{32, 0, 32, 34, 2, 0}},
+    '{'{32, 0, 0, 26, 18, 0}, '{32, 32, 0, 34, 2, 0}},
+    '{'{32, 0, 32, 0, 0, 0}, '{32, 0, 64, 0, 34, 0}},
+    '{'{4, 0, 0, 10, 26, 0}, '{4, 4, 0, 32, 19, 'h10}},
+    '{'{8, 0, 0, 0, 0, 0}, '{8, 8, 0, 0, 33, 'h10}},
+    '{'{16, 0, 0, 3, 22, 0}, '{16, 16, 0, 34, 6, 'h30}},
+    '{'{32, 0, 0, 11, 18, 0}, '{32, 32, 0, 34, 13, 'hf0}}};
+
+  // One entry a picture, the dependent pairs twice
+  int worst_pair [$];
+  bit worst_late [$];
+  int worst_first [$];          // first TU of the picture
+  int worst_packet [$];         // its configuration packet
+  longint worst_reset_edge [$];
+  string worst_name [int];      // by first TU
+  bit late_first [int];         // first TUs with late residuals
+
+  function void build_worst_pairs();
+    for (int run = 0; run < 2; run++)
+      for (int k = 0; k < WORST_PAIRS; k++) begin
+        int height;
+        if (run == 1 && worst_names[k].substr(0, 2) != "dep")
+          continue;
+        height = 8;
+        for (int n = 0; n < 2; n++)
+          if (worst_tus[k][n][2] + worst_tus[k][n][0] > height)
+            height = worst_tus[k][n][2] + worst_tus[k][n][0];
+        worst_pair.push_back(k);
+        worst_late.push_back(run == 1);
+        worst_packet.push_back(stream.packets.size());
+        worst_first.push_back(stream.tus.size());
+        worst_name[stream.tus.size()] = (run == 1) ? {worst_names[k], " with late residuals"} : worst_names[k];
+        if (run == 1)
+          late_first[stream.tus.size()] = 1;
+        stream.begin_picture(make_cfg(worst_widths[k], 0, 0, 0), height);
+        for (int n = 0; n < 2; n++) begin
+          ipr_tu t;
+          bit [16:0] avail;
+          t = stream.plain_tu(worst_tus[k][n][1], worst_tus[k][n][2], worst_tus[k][n][0], worst_tus[k][n][3], worst_tus[k][n][4]);
+          avail = 17'(worst_tus[k][n][5]);
+          t.avail_corner = avail[16];
+          t.avail_above_right = avail[15:12];
+          t.avail_above = avail[11:8];
+          t.avail_left = avail[7:4];
+          t.avail_below_left = avail[3:0];
+          stream.commit_tu(t);
+        end
+      end
+    cmd_hold_at = worst_packet[0];
+    res_hold_at = worst_first[0];
+  endfunction
+
+  function int done_index(int record);
+    foreach (tu_done[i])
+      if (tu_done[i].record == record)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic worst_pair_scenarios();
+    for (int p = 0; p < worst_pair.size(); p++) begin
+      int number;
+      while (!(cmd_index == cmd_hold_at && res_tu == res_hold_at && res_beat == 0 && expected.size() == 0 &&
+               kept_commands.size() == 0))
+        @(posedge clk);
+      wait_cycles(20);
+      res_late_tu = -1;
+      case_label = {"worst pair ", worst_name[worst_first[p]]};
+      printed = 0;
+      number = resets_seen + 1;
+      reset_request = WORST_RESET;
+      wait_reset_acted(number);
+      worst_reset_edge.push_back(reset_edge);
+
+      // Late residuals wait as long after the reset as the first TU took to leave in the first run
+      if (worst_late[p]) begin
+        int free;
+        int done;
+        free = 0;
+        while (worst_pair[free] != worst_pair[p] || worst_late[free])
+          free++;
+        done = done_index(worst_first[free]);
+        if (done < 0 || tu_done[done].last_cycle < 0) begin
+          fail("the first run of the pair never finished, so the residuals cannot be held");
+        end else begin
+          res_late_tu = worst_first[p];
+          res_late_until = reset_edge + tu_done[done].last_cycle - worst_reset_edge[free];
+        end
+      end
+      cmd_hold_at = (p + 1 < worst_pair.size()) ? worst_packet[p + 1] : -1;
+      res_hold_at = (p + 1 < worst_first.size()) ? worst_first[p + 1] : -1;
+    end
+  endtask
 
   // Random pictures
   function void build_random(int target_beats, int picture_limit);
@@ -1856,29 +1969,62 @@ module automatic gandera_ipr_tb;
   endfunction
 
   // Throughput figures
+  // Pairs are taken inside a picture. dep_latency_N runs from the edge that takes the first TU's
+  // last residual beat to the edge at which the dependent TU's first beat leaves, and is taken from
+  // the pairs with late residuals alone. dep_gap_N runs from the first TU's last beat instead.
+  function string pair_text(int second);
+    tu_info_t a;
+    tu_info_t b;
+    string text;
+    a = tu_done[second - 1];
+    b = tu_done[second];
+    text = $sformatf("%s then %s, %0dx%0d at (%0d,%0d) modes %0d/%0d then at (%0d,%0d) modes %0d/%0d", hex64(a.command),
+                     hex64(b.command), a.size, a.size, a.x, a.y, a.command[59:54], a.command[53:48], b.x, b.y,
+                     b.command[59:54], b.command[53:48]);
+    if (worst_name.exists(a.record))
+      text = {text, ", worst pair ", worst_name[a.record]};
+    return text;
+  endfunction
+
   function void print_figures();
     longint tu32;
     longint tu4;
     longint latency [4];
+    longint gap [4];
     int tu32_pair;
     int tu4_pair;
+    int latency_pair [4];
+    int gap_pair [4];
     longint by_class [3];       // second TU's luma mode horizontal, vertical, planar or DC
     by_class = '{-1, -1, -1};
     tu32 = -1;
     tu4 = -1;
     tu32_pair = 0;
     tu4_pair = 0;
-    foreach (latency[i])
+    foreach (latency[i]) begin
       latency[i] = -1;
+      gap[i] = -1;
+      latency_pair[i] = 0;
+      gap_pair[i] = 0;
+    end
     for (int i = 1; i < tu_done.size(); i++) begin
       tu_info_t a;
       tu_info_t b;
       bit reads;
+      int size_index;
       a = tu_done[i - 1];
       b = tu_done[i];
-      if (b.record != a.record + 1 || a.size != b.size || a.first_cycle < 0 || b.first_cycle < 0)
+      if (b.record != a.record + 1 || b.command[22] || a.size != b.size || a.first_cycle < 0 || b.first_cycle < 0)
         continue;
       reads = stream.tus[b.record].reads_previous;
+      size_index = $clog2(a.size) - 2;
+      if (late_first.exists(a.record)) begin
+        if (reads && b.first_cycle - a.residual_cycle > latency[size_index]) begin
+          latency[size_index] = b.first_cycle - a.residual_cycle;
+          latency_pair[size_index] = i;
+        end
+        continue;
+      end
       if (a.size == 32 && !reads) begin
         int mode;
         int group;
@@ -1895,22 +2041,56 @@ module automatic gandera_ipr_tb;
         tu4 = b.first_cycle - a.first_cycle;
         tu4_pair = i;
       end
-      if (reads && b.first_cycle - a.last_cycle > latency[$clog2(a.size) - 2])
-        latency[$clog2(a.size) - 2] = b.first_cycle - a.last_cycle;
+      if (reads && b.first_cycle - a.last_cycle > gap[size_index]) begin
+        gap[size_index] = b.first_cycle - a.last_cycle;
+        gap_pair[size_index] = i;
+      end
+    end
+    foreach (worst_first[p]) begin
+      int second;
+      tu_info_t a;
+      tu_info_t b;
+      second = done_index(worst_first[p] + 1);
+      if (second < 1 || tu_done[second - 1].record != worst_first[p] || tu_done[second].first_cycle < 0) begin
+        fail($sformatf("worst pair %s did not leave whole", worst_name[worst_first[p]]));
+        continue;
+      end
+      a = tu_done[second - 1];
+      b = tu_done[second];
+      if (worst_late[p])
+        $display("worst pair %s: last residual beat to first rec beat %0d", worst_name[worst_first[p]],
+                 b.first_cycle - a.residual_cycle);
+      else
+        $display("worst pair %s: first rec beat to first rec beat %0d, last rec beat to first rec beat %0d",
+                 worst_name[worst_first[p]], b.first_cycle - a.first_cycle, b.first_cycle - a.last_cycle);
     end
     if (tu32 >= 0) begin
-      $display("longest 32x32 pair: %s then %s", hex64(tu_done[tu32_pair - 1].command), hex64(tu_done[tu32_pair].command));
+      $display("longest 32x32 pair: %s", pair_text(tu32_pair));
       $display("longest 32x32 interval by class of the second TU: horizontal %0d, vertical %0d, planar or DC %0d",
                by_class[0], by_class[1], by_class[2]);
       $display("FIGURE tu32_cycles %0d", tu32);
     end
     if (tu4 >= 0) begin
-      $display("longest dependent 4x4 pair: %s then %s", hex64(tu_done[tu4_pair - 1].command), hex64(tu_done[tu4_pair].command));
+      $display("longest dependent 4x4 pair: %s", pair_text(tu4_pair));
       $display("FIGURE tu4_dep_cycles %0d", tu4);
     end
-    foreach (latency[i])
-      if (latency[i] >= 0)
-        $display("FIGURE dep_latency_%0d %0d", 4 << i, latency[i]);
+    foreach (latency[i]) begin
+      int size;
+      size = 4 << i;
+      if (latency[i] < 0) begin
+        fail($sformatf("no dependent %0dx%0d pair with late residuals left whole", size, size));
+        continue;
+      end
+      $display("longest %0dx%0d dependent latency from the last residual beat: %s, first TU's last beat %0d cycles after its last residual beat",
+               size, size, pair_text(latency_pair[i]),
+               tu_done[latency_pair[i] - 1].last_cycle - tu_done[latency_pair[i] - 1].residual_cycle);
+      $display("FIGURE dep_latency_%0d %0d", size, latency[i]);
+    end
+    foreach (gap[i])
+      if (gap[i] >= 0) begin
+        $display("longest %0dx%0d dependent gap from the last rec beat: %s", 4 << i, 4 << i, pair_text(gap_pair[i]));
+        $display("FIGURE dep_gap_%0d %0d", 4 << i, gap[i]);
+      end
   endfunction
 
   // Main sequence
@@ -1926,6 +2106,7 @@ module automatic gandera_ipr_tb;
     case (test_name)
       "workload": begin
         build_workload();
+        build_worst_pairs();
         gap_check = 1;
       end
       "random": begin
@@ -1991,6 +2172,15 @@ module automatic gandera_ipr_tb;
       fork
         begin
           reset_scenarios();
+          scenario_done = 1;
+        end
+      join_none
+    end
+    if (test_name == "workload") begin
+      scenario_done = 0;
+      fork
+        begin
+          worst_pair_scenarios();
           scenario_done = 1;
         end
       join_none
