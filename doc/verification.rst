@@ -29,7 +29,8 @@ and H, the first edge that samples it high again. The units are in reset
 at edges E+2 to H+1. In the ``reset`` run ``cmd_ready``, ``res_ready`` and
 ``rec_valid`` must be low as sampled at each of those edges, so nothing is
 transferred there, and both readies must be high again at H+2. The other
-runs check only E+3 to H+1 at their power-on reset.
+runs hold their power-on reset to the same timing, and ``workload`` also
+the reset before each of its worst pairs.
 
 In ``workload``, ``config``, ``edges``, ``residual``, ``filters``,
 ``handover`` and the later part of ``reset``, ``rec_ready`` is never held
@@ -50,8 +51,9 @@ Run               What it covers
 ================= ==============================================================
 ``workload``      3840-wide picture, a CTU row and the start of the next, runs of
                   independent 32x32 TUs of both classes, dependent TUs of every
-                  size, dependent 4x4 chains in all 35 modes. Prints the
-                  throughput figures and gives the activity for power.
+                  size, dependent 4x4 chains in all 35 modes, then the slowest
+                  pairs of the pair sweep. Prints the throughput figures and
+                  gives the activity for power.
 ``random`` 1, 2   narrow widths (8 to 344), chroma of the other class, random and
                   partial availability, reserved and mid-stream packets
 ``stall``         input gaps, back-pressure and long holds on every link
@@ -90,6 +92,36 @@ Run               What it covers
                   R11). ``stall`` with seed 24 shows the same case, and is
                   left out only because sign-off takes at most 12 runs.
 ================= ==============================================================
+
+The ``workload`` run ends with the slowest pairs that the pair sweep
+(``make pairs``) finds on the RTL, each in a picture of its own. As in the
+sweep, each pair starts from a 4-cycle reset with both links offered in
+every cycle and ``rec_ready`` high. There are three independent 32x32 pairs
+(in mid-row, at the top of a CTU row, and two TUs in a picture 32 samples
+wide, where the second waits for the first under the top-of-row corner rule)
+and one dependent pair of each size, whose second TU reads the first
+through its left units. Each dependent pair then runs again with late
+residuals. The beats of its first TU after the picture-start beat are held
+until the cycle at which its last beat left in the first run, and are then
+offered one a cycle, so the prediction waits for every beat and each beat
+leaves 4 cycles after it is taken.
+
+The figures are taken over consecutive TUs of one picture, and the run
+prints the pair that gave each of them:
+
+================== ===================================================== ===============
+Figure             Measures                                              RTL
+================== ===================================================== ===============
+``tu32_cycles``    first beat to first beat, independent 32x32 TUs       374
+``tu4_dep_cycles`` first beat to first beat, dependent 4x4 TUs           33
+``dep_latency_N``  edge that takes the first TU's last residual beat to  34, 53, 82, 134
+                   the dependent TU's first beat, late residuals only
+``dep_gap_N``      first TU's last beat to the dependent TU's first beat 30, 49, 78, 130
+================== ===================================================== ===============
+
+The 374 comes from the pair at width 32. The other two independent pairs
+give 326, and the random part of the run gives 307. The RTL column lists
+N = 4, 8, 16 and 32 in turn.
 
 The ``reset`` run opens with 12 pictures (0 to 11), and its fifth reset is
 applied once the residual link has passed the second TU of picture 9. The
