@@ -187,8 +187,10 @@ of picture 4 and the residual link up to picture 14, or as far as the tile
 takes them, and reset 16 is applied for 2 cycles with both links offered
 again from the third cycle after it. Resets 17 and 18 do the same with the
 links the other way round. A wrong pairing is reported with the picture
-whose residuals came out. The present RTL stops taking commands 7 pictures
-ahead of the residual link, so reset 18 sees the links 7 pictures apart.
+whose residuals came out. The lead limit of 6 pictures (interface document,
+Reset) stops the leading link, so reset 16 finds picture 4 next on the
+command link and 10 on the residual link, and reset 18 finds 11 and 4, the
+difference of 7 that the interface document allows on that side.
 
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a
@@ -201,16 +203,17 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all runs and
-draws mutants of the RTL. Both checks pass on the current RTL:
+draws mutants of the RTL. Both checks pass on the RTL and bench of
+29021d1 (``signoff run --only lock,design,bench,coverage,mutants``):
 
 =============================== ==================================
 Measure                         Result
 =============================== ==================================
-Lines                           1,496 of 1,498 (99.9%)
-Branches                        596 of 598 (99.7%)
+Lines                           1,527 of 1,529 (99.9%)
+Branches                        610 of 612 (99.7%)
 Mutants over all modules        29 of 30 caught
 Mutants in control logic        19 of 20 caught
-Simulation time, all 11 runs    12 to 15 s
+Simulation time, all 12 runs    10 to 16 s
 =============================== ==================================
 
 The lines and branches left are the ``default`` arm of the reference fill's
