@@ -198,3 +198,5 @@ Records:
 * ``final-10.rst``: the fix ECO on final-8's routed database with the
   wires across router worker edges removed first; every round of its route
   ends, and the sign-off run passes every check but the open goals
+* ``pairs-1.rst``: the TU-pair sweep over every pair of modes, and the
+  worst throughput figures it gives
