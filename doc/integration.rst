@@ -69,8 +69,11 @@ driving cell, since the chip drives the ports itself, and each is written
 in a session with one corner loaded.
 
 The views on record are final-10's, written by its ``make signoff`` at
-commit 46605a1 (``runs/final-10.rst``). Its routing passes sign-off's
-router, DRC and LVS checks and its netlist passes equivalence and the
-gate-level bench. Those views still carried the flow's own ``6_final.sdc``
-in place of the two mode files, and their timing models were built from
-it. The present hand-off step has not yet run on a routed database.
+commit 46605a1 (``runs/final-10.rst``), and they are of the RTL of
+01d8b3f. Its routing passes sign-off's router, DRC and LVS checks and its
+netlist passes equivalence and the gate-level bench. Those views still
+carried the flow's own ``6_final.sdc`` in place of the two mode files, and
+their timing models were built from it. The RTL at the head mends four
+faults at the links and in the reference fill (the interface document's
+Reset section gives the new ready timing), and it has not been laid out to
+a routed database, so no views of it exist yet.

@@ -32,13 +32,11 @@ transferred there, and both readies must be high again at H+2. The other
 runs hold their power-on reset to the same timing, and ``workload`` also
 the reset before each of its worst pairs.
 
-In ``workload``, ``config``, ``edges``, ``residual``, ``filters``,
-``handover`` and the later part of ``reset``, ``rec_ready`` is never held
-low on purpose, and there the beats of a TU must leave on consecutive
-cycles whenever ``rec_ready`` stayed high through the TU and all its
-residual beats were taken before its first beat left. The runs with output
-stalls (``random``, ``stall``, ``overlap``) do not apply this check,
-because the interface document makes no throughput promise after a stall.
+In every run but the first part of ``reset``, the beats of a TU must leave
+on consecutive cycles whenever ``rec_ready`` stayed high through the TU and
+all its residual beats were taken before its first beat left. In the runs
+with output stalls (``random``, ``stall``, ``overlap``) that judges only
+the TUs that no stall touched.
 
 The bench tracks the true picture number of every command and residual
 beat that the tile takes, so it predicts the restart after a reset from the

@@ -189,7 +189,7 @@ module automatic gandera_ipr_tb;
   // Every run holds the tile to the full reset timing, from E+2 to H+2
   bit strict_reset = 1;
 
-  // Beat gaps are judged where rec_ready is never low on purpose
+  // Beat gaps are judged only within a TU that rec_ready never held up
   bit gap_check = 0;
 
   // First TU of each picture of the reset run's links-apart cases
@@ -2110,6 +2110,7 @@ module automatic gandera_ipr_tb;
         gap_check = 1;
       end
       "random": begin
+        gap_check = 1;
         build_random(18000, 40);
         cmd_gap_pct = 8;
         res_gap_pct = 8;
@@ -2118,6 +2119,7 @@ module automatic gandera_ipr_tb;
         burst_length = 30;
       end
       "stall": begin
+        gap_check = 1;
         build_stall();
         cmd_gap_pct = 35;
         res_gap_pct = 35;
@@ -2149,6 +2151,7 @@ module automatic gandera_ipr_tb;
         gap_check = 1;
       end
       "overlap": begin
+        gap_check = 1;
         build_overlap();
         res_gap_pct = 15;
         rec_stall_pct = 25;
