@@ -137,6 +137,10 @@ final-10   46605a1  fix ECO on      +10.06    0         +7.5 at   0             
                     sign-off run:
                     SIGNOFF OPEN
                     (goals only)
+grt-10     f5d3b71  global route    -0.49     -0.85     -14.7 ps  0              not run  143,298   293.2 x 195.5 um
+           (RTL of  and repair,     (after    (after    (after    (1,306,204 um)          (after
+           95aa625) mended RTL      repair)   repair)   784 hold                          GR)
+                                                        buffers)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -200,3 +204,5 @@ Records:
   ends, and the sign-off run passes every check but the open goals
 * ``pairs-1.rst``: the TU-pair sweep over every pair of modes, and the
   worst throughput figures it gives
+* ``grt-10.rst``: the RTL with the four mends of this round from an empty
+  build to global routing and its repairs

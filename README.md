@@ -12,56 +12,52 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 
 ![Routed layout of final-10 after its fix ECO, M3 to M7](runs/images/final-10.png)
 
-The design is **not signed off**: the sign-off command says `SIGNOFF OPEN
-gandera_ipr (not signed off): 27 passed; open: goals`. Every check passes;
-what stays open is the specification's two throughput goals (307 and 33
-cycles against 256 and 14), under their pending rows.
+The design is **not signed off**. The RTL at the head mends four faults
+found after final-10: a top-of-row TU that could wait for ever for a corner
+sample, a reset with one link 8 or more pictures ahead that paired the
+wrong pictures, link readies that still took a transfer at the first edge
+in reset, and a one-cycle gap inside a TU. That RTL (last changed at
+95aa625) passes the bench, coverage, mutants and the four-state check, and
+grt-10 (`runs/grt-10.rst`) took it from an empty build through synthesis,
+placement, the tree stage and global routing with its repairs:
+no overflow, 143,298 cells, and after the repair at global routing setup
+-0.49 ps and hold -14.7 ps on global-route parasitics. The fix ECO, which
+mends such hold endpoints on the routed database, has not run on it. No
+sign-off run or hand-off views exist for the head RTL, because `make
+signoff` from an empty build takes about 11 h here, longer than a session.
 
-That verdict is final-10's (`runs/final-10.rst`). final-8
-(`runs/final-8.rst`) is `make signoff` from an empty build on commit
-0e1daf8, whose RTL is that of 01d8b3f, the head RTL: the throughput
-architecture of `runs/synth-3.rst` (design review rows R11 and R12) with
-the synthesis and tree-stage changes of `runs/synth-2.rst` and
-`runs/cts-7-trial.rst`, taken at full size with every unit and all ten
-SRAMs to a routed database (detailed routing clean after every round, 3 h
-7 min). Its swap ECO left one hold hop (-14.5 ps at SS), slew on three
-high-fanout nets and a bare `scan_in[14]`, so its sign-off run failed on
-slack and electrical. final-10 took final-8's routed database, in the same
-build, through the fix ECO at commit 46605a1 (`ECO=fix`, `flow/eco_fix.tcl`:
-18 delay cells at the hold endpoints within 10 ps, four nets split for
-slew, a buffer for `scan_in[14]`, and the wires of 29,350 nets that reach a
-pin across a router worker's edge removed before routing,
-`flow/drt_edges.tcl`); its detailed route ended with no marker after 3 h
-12 min, and `make signoff ECO=fix NUM_CORES=14` did fill, GDS, the
-sign-off run, our own checks and the hand-off views. Setup +10.1 ps at
-SS, hold +7.5 ps at FF, no slew over the limit, routing, DRC, LVS, power
-and IR drop pass, and our own checks pass on the final database.
-
-`ECO=fix` is now the flow's default. No `make signoff` from a clean
-checkout has run with it: final-10's stages before the ECO come from
-final-8's build (the same inputs), and a clean run takes about 11 h on this
-machine, longer than a session.
+The last sign-off verdict is final-10's (`runs/final-10.rst`), on the RTL
+of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
+off): 27 passed; open: goals`. Every check passed there, and the
+specification's two throughput goals stayed open. final-10 took final-8's
+routed database (`make signoff` from an empty build on 0e1daf8) through
+the fix ECO at commit 46605a1 (`ECO=fix`, `flow/eco_fix.tcl`: delay cells
+at the hold endpoints within 10 ps, split loads for slew, a buffer for a
+bare scan input, and the wires of nets that reach a pin across a router
+worker's edge removed before routing, `flow/drt_edges.tcl`). Its layout
+figures in the table below describe that older RTL.
 
 ## Targets and results
 
-Figures are from final-10 (final-8's routed database through `make
-signoff ECO=fix NUM_CORES=14` at commit 46605a1, RTL of 01d8b3f) unless
-another run is named. The bench figures come from the RTL at the head of
-the repository.
+Each row names its run. final-10 is the layout of the RTL of 01d8b3f.
+The bench, coverage, mutant and throughput figures are from the RTL and
+bench at the head, and grt-10 is the head RTL at global routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.06 ps (+11.0 on final-8 before its fix ECO) | final-10 |
-| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +7.5 ps at FF, +11.0 ps at SS, +11.4 ps at TT (final-8: -14.5 ps at SS on one scan hop) | final-10 |
+| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.06 ps (+11.0 on final-8 before its fix ECO); head RTL after the repair at global routing -0.49 ps | final-10; grt-10 |
+| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +7.5 ps at FF, +11.0 ps at SS, +11.4 ps at TT (final-8: -14.5 ps at SS on one scan hop); head RTL after the repair at global routing -14.7 ps | final-10; grt-10 |
 | Scan shift at 200 MHz | setup and hold >= 0 | setup +2,541 ps at SS; hold as in func | final-10 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs), and on the synthesized and the final netlist (gatesim, 24 runs) | bench at 01d8b3f; final-10 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs); gatesim passed on final-10's synthesized and final netlists (24 runs, RTL of 01d8b3f) and has not run on the head RTL | bench at the head; final-10 |
 | Equivalence, final to synthesized | every register | every register equal | final-10 |
 | Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 17,773 registers rest on random cycles, the rest proved | final-10 |
-| Coverage | 90% of lines and branches | 99.9% lines (1,498 of 1,500), 99.7% branches (598 of 600) | bench at 01d8b3f |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 01d8b3f, final-8 |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 307 (256 where both arrays fit in a reference file) | bench, 30481e5 |
-| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33 | bench, 35bf669 |
-| Cells | about 48,000 (planned 96,000) | 130,237 synthesized, 141,911 placed at the end without taps and fill (141,888 on final-8 before the fix ECO) | final-10, `make cells` |
+| Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | bench at 29021d1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 29021d1 |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 374, the worst over every pair of modes, in a picture exactly 32 wide; 326 elsewhere; 256 only where both arrays fit in a reference file | `make pairs` (`runs/pairs-1.rst`) and the bench workload, head RTL |
+| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst over every pair of modes | `make pairs` and the bench workload, head RTL |
+| Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
+| No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
+| Cells | about 48,000 (planned 96,000) | head RTL: 131,735 synthesized, 143,298 after global routing without taps and fill; final-10: 130,237 synthesized, 141,911 at the end | grt-10; final-10, `make cells` |
 | Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.4% at the end (cells and macros) | final-10, floorplan check |
 | Scan | 16 balanced chains | 16 chains of 1,088 and 1,089 flops; the shift simulation flushes every chain of the final netlist | final-10, scan check |
 | Clock gating | throughout | 94.5% of 17,409 flops behind a gate | final-10, clock report |
@@ -79,39 +75,43 @@ the repository.
 
 ## What is open
 
-* Throughput, size and dependent latency. Both bench figures miss their
-  goals (307 and 33 cycles against 256 and 14), the cell count is nearly
-  three times the estimate (141,911 placed on final-10), and dependent TUs
-  take 49 to 128 cycles from 8x8 up against the plan's 10.
+* The head RTL has no routed layout, sign-off run, hand-off views or
+  gate-level bench run. grt-10 reached global routing; detailed routing,
+  the ECO, the final report, sign-off, our own checks on the final database
+  and `make handoff` (which now writes the func and shift constraints as
+  sign-off reads them) have not run on it. The table's layout figures are
+  final-10's, of the RTL before the mends.
+* No clean `make signoff` with `ECO=fix` the default has run. It takes
+  about 11 h on this machine (8 h to the swap ECO, 3 h 34 min for the fix
+  ECO, whose route redoes a fifth of the nets), longer than a session.
+* Throughput, size and dependent latency. Over every pair of modes two
+  independent 32x32 TUs take up to 326 cycles, and 374 in a picture exactly
+  32 wide, where a top-of-row TU waits for the whole write-back of the TU
+  above it; a dependent 4x4 takes 33 cycles (goals 256 and 14). From the
+  last residual beat at the port to the first beat of the next TU that reads
+  its edge takes 34, 53, 82 and 134 cycles for 4x4 to 32x32 against 10. The
+  cell count is nearly three times the estimate.
+* A second reset before the first picture-number comparison after a reset
+  can leave the links more than 7 pictures apart when the pictures are
+  small, and the tile then pairs pictures 16 apart. The interface document
+  states it; the tile does not prevent it.
+* After an output stall inside a TU the residual path can drop `rsd_valid`
+  for about three cycles, where the head beat went into the word register
+  (28 such cycles in the `stall` run). The interface promises consecutive
+  beats only while `rec_ready` stays high, and the bench judges only TUs
+  that no stall touched.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* No clean `make signoff` with `ECO=fix` the default has run. final-10's
-  stages up to detailed routing are final-8's (inputs unchanged); a clean
-  run at 14 threads should give the same routed database, but that is not
-  shown. It would take about 11 h on this machine (8 h to the swap ECO,
-  3 h 34 min for the fix ECO, whose route redoes 29,350 nets), longer than
-  a session.
-* Margins are thin: port-register skew is 46.8 ps at SS against 47.05,
-  setup +10.1 ps, hold +7.5 ps at FF. The scan hop that failed hold on
-  final-8 (a port register clocked early by `port_clock` feeding a gated
-  flop's scan input) is mended by a delay cell; the scan restitch still
-  makes such hops. The slew misses of final-8 lay along three nets with 49
-  to 113 loads that pass the flow's own repair at global routing; the fix
-  ECO splits them after routing, and the tree and routing stages
-  themselves are unchanged.
+* Margins on final-10 were thin: port-register skew 46.8 ps at SS against
+  47.05, setup +10.1 ps, hold +7.5 ps at FF. The scan restitch still makes
+  hops from early-clocked port registers to gated flops, which the fix ECO
+  mends with delay cells.
 * The clock pin of `u_line_buf[2]`'s SRAM saw 442.7 ps of slew by the ECO
-  session's own timing on final-8 (131 um of wire from its buffer beside
-  the tree); sign-off's clocks check counts register clock pins only and
-  its slew item does not name it. Not repaired and not measured again on
-  final-10.
-* The fix ECO's route costs as much as a full detailed route (3 h 12 min,
-  47.8 GB of memory with swap beside it), since its first three rounds
-  route a fifth of the nets against fixed wiring.
-* The whole `make signoff` from an empty build takes about eleven hours on
-  this machine now. Detailed routing needs about 55 GB of memory and swap
-  together; on these 47 GB machines a 40 GB swap file under `/var/cache`
-  was added by hand (router peak 47.8 GB on final-8 and final-10, up to
-  14 GB of swap).
+  session's own timing on final-8; sign-off's clocks check counts register
+  clock pins only. Not repaired and not measured on final-10 or grt-10.
+* Detailed routing needs about 55 GB of memory and swap together; on these
+  47 GB machines a 40 GB swap file under `/var/cache` is added by hand
+  (router peak 47.8 GB on final-8 and final-10).
 
 `signoff/pending` lists each open item with its figure.
 
@@ -127,7 +127,7 @@ swap together (final-5).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run, the floorplan check and the cell count |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the quick pair sweep, the flow through placement, the early sign-off run, the floorplan check and the cell count |
 | `signoff run signoff/gandera_ipr.toml --only lock,design,bench` | the testbench against the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and the same check on a bad input |
@@ -135,18 +135,19 @@ swap together (final-5).
 | `make clocks`, `make clocks-bad` | clock gating share and insertion delay at the port registers after the tree, and the same report held to limits it must fail |
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
 | `make hazard-equiv` | proof that bit 9 of the hazard check's span ends changes nothing, with a stuck-at-1 control that must fail |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, SDC, pin order, and timing models at SS and FF |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, the func and shift SDC as sign-off reads them, pin order, and timing models at SS and FF |
+| `make pairs` | the interval and latency sweep over every pair of modes (`tests/pairs`, about 23 minutes at 4 jobs); `PAIRS_QUICK=1` runs a sample of 7,598 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
 
 From an empty build the stages took 9 minutes for synthesis, 6 for the
 floorplan, 43 for placement, 30 for the tree and 35 for global routing on
-final-8 (14 threads; grt-9's took 5, 3, 29, 26 and 24 minutes on the
-machine before this one); detailed routing took 187 minutes, the swap ECO
-and fill 4 (the fix ECO that is now the default took 214 minutes on final-10), the final report and GDS 16, the sign-off run 58 with `-j 12`,
-and our own checks and the hand-off views about 12 (final-8). `make signoff` runs the sign-off command with `--record`, whose
-`record` check compares the run's figures with `runs/signoff.csv`.
-`runs/signoff.csv` holds the main figures of the last full run, written by
-`signoff run signoff/gandera_ipr.toml --record`.
+final-8 (14 threads), and 6, 3, 30, 31 and 37 minutes on grt-10 (10
+threads). On final-8 detailed routing took 187 minutes, the swap ECO and
+fill 4, the final report and GDS 16, the sign-off run 58 with `-j 12`, and
+our own checks and the hand-off views about 12; the fix ECO that is now
+the default took 214 minutes on final-10. `make signoff` runs the sign-off
+command with `--record`, whose `record` check compares the run's figures
+with `runs/signoff.csv`, the main figures of the last full run (final-10).
 
 `build/` is a link to a folder under `/var/cache`, so a clean checkout starts
 empty and every result is rebuilt from committed files. Stages run again when
