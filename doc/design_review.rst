@@ -128,7 +128,7 @@ run or test that covers it. Bench runs are named by their plusargs
      - Costs the dependency budget at sizes the goals do not measure
      - None yet. The latency is measured at every size and listed as open.
      - ``test=workload`` figures ``dep_latency_4`` to ``dep_latency_32``,
-       and ``make pairs`` over every pair of modes
+       and ``make pairs`` over TU pairs
    * - S3
      - The tile cannot be told when the standard disables the boundary
        filters. An 8x8 mode-26 TU with top row and corner 100, left column

@@ -337,8 +337,10 @@ first beat). A 4x4 TU that reads the edge of the 4x4 TU before it leaves at
 most 14 cycles after that TU's first beat.
 
 As built, with ``rec_ready`` high and the TU's residuals in, the beats of
-one TU leave on consecutive cycles. The other figures, the worst over every
-pair of luma and chroma modes of both TUs (``make pairs``), are these.
+one TU leave on consecutive cycles. The other figures are the worst that
+the pair sweep (``make pairs``) finds. It covers every pair of luma and
+chroma modes of both TUs for two independent 32x32 TUs in the middle of a
+CTU row, and samples the other cases.
 
 ============================================ ======= ===============================
 Case                                         Cycles  Worst pair

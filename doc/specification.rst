@@ -268,7 +268,7 @@ Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
 The intervals are measured at the output with ``rec_ready`` high and the
-inputs always offered. ``make pairs`` sweeps them over every pair of modes,
+inputs always offered. ``make pairs`` sweeps them over pairs of modes,
 and the bench's workload run contains the worst pairs and prints their
 figures.
 
@@ -293,7 +293,8 @@ A picture exactly 32 wide is slower. A TU at the top of a CTU row is handed
 over only once the corner p[N-1][-1] of the TU before it is captured, and
 with one TU a row that TU is the one just above, so the new TU waits for
 its whole write-back even where it reads nothing of it. The worst pair there
-(modes 0/0 at (0,32), then 0/34 at (0,64)) takes 374 cycles.
+(modes 0/0 at (0,32), then 0/34 at (0,64)) takes 374 cycles, the worst
+of the 2,450 pairs tried there.
 Meeting 256 for every pair needs prediction to start on a partly written
 array, with each group waiting for its entries, which is not built.
 
@@ -302,14 +303,15 @@ over in the cycle after the last write-back beat of the one before, its
 fill asks for both chunks and has them two cycles later, walks them and
 writes the file, and prediction takes 10 cycles from its start to the first
 beat. Of the 33 cycles, 4 are the beats of the TU before, 19 the hand-over
-and the fill, and 10 the prediction. Over every pair of modes the worst is
+and the fill, and 10 the prediction. The worst that the sweep finds is
 33 cycles (modes 10/26, then 32/19).
 
 The same path sets the latency from the last residual beat of a TU at the
 port to the first beat of the next TU that reads its edge. ``make pairs``
 measures it with the first TU's residual beats arriving last, one a cycle,
 so that each leaves the rec port 4 cycles after the residual port takes
-it. The worst over every pair of modes is 34, 53, 82 and 134 cycles for
+it. The worst that it finds, with every mode pair of one TU against four
+of the other, is 34, 53, 82 and 134 cycles for
 4x4, 8x8, 16x16 and 32x32, each with a second TU whose mode needs the whole
 walk (mode 34, or 32 and 33 at the small sizes). At 32x32 the 134 cycles
 are the 4 of the residual path, 84 of the fill (11 for the first pass,

@@ -1,5 +1,5 @@
-pairs-1: the throughput figures over every pair of modes
-========================================================
+pairs-1: the throughput figures over pairs of modes
+===================================================
 
 The bench's workload gave 307 cycles for two independent 32x32 TUs and 49
 to 128 cycles of dependent latency from 8x8 up, but it held only the pairs

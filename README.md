@@ -53,8 +53,8 @@ bench at the head, and grt-10 is the head RTL at global routing.
 | Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 17,773 registers rest on random cycles, the rest proved | final-10 |
 | Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | bench at 29021d1 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 29021d1 |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 374, the worst over every pair of modes, in a picture exactly 32 wide; 326 elsewhere; 256 only where both arrays fit in a reference file | `make pairs` (`runs/pairs-1.rst`) and the bench workload, head RTL |
-| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst over every pair of modes | `make pairs` and the bench workload, head RTL |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 374 in a picture exactly 32 wide (the worst of 2,450 pairs tried there); 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements); 256 only where both arrays fit in a reference file | `make pairs` (`runs/pairs-1.rst`) and the bench workload, head RTL |
+| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds | `make pairs` and the bench workload, head RTL |
 | Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
 | No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
 | Cells | about 48,000 (planned 96,000) | head RTL: 131,735 synthesized, 143,298 after global routing without taps and fill; final-10: 130,237 synthesized, 141,911 at the end | grt-10; final-10, `make cells` |
@@ -84,7 +84,7 @@ bench at the head, and grt-10 is the head RTL at global routing.
 * No clean `make signoff` with `ECO=fix` the default has run. It takes
   about 11 h on this machine (8 h to the swap ECO, 3 h 34 min for the fix
   ECO, whose route redoes a fifth of the nets), longer than a session.
-* Throughput, size and dependent latency. Over every pair of modes two
+* Throughput, size and dependent latency. In the pair sweep two
   independent 32x32 TUs take up to 326 cycles, and 374 in a picture exactly
   32 wide, where a top-of-row TU waits for the whole write-back of the TU
   above it; a dependent 4x4 takes 33 cycles (goals 256 and 14). From the
@@ -136,7 +136,7 @@ swap together (final-5).
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
 | `make hazard-equiv` | proof that bit 9 of the hazard check's span ends changes nothing, with a stuck-at-1 control that must fail |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, the func and shift SDC as sign-off reads them, pin order, and timing models at SS and FF |
-| `make pairs` | the interval and latency sweep over every pair of modes (`tests/pairs`, about 23 minutes at 4 jobs); `PAIRS_QUICK=1` runs a sample of 7,598 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
+| `make pairs` | the interval and latency sweep over TU pairs, every pair of modes in mid-row (`tests/pairs`, about 23 minutes at 4 jobs); `PAIRS_QUICK=1` runs a sample of 7,598 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
 
 From an empty build the stages took 9 minutes for synthesis, 6 for the
