@@ -154,8 +154,11 @@ Write-back, reconstruction to sequencer
 Restart, decoder and residual path
   ``res_sync_valid`` and ``res_sync_id`` (the residual path holds a beat
   with ``res_picture_start``), ``res_sync_go`` (start on it) and
-  ``res_sync_drop`` (discard the picture up to the next start). The decoder
-  also sends ``rp_dpcm_row``, ``rp_dpcm_column`` and ``rp_size_select``,
+  ``res_sync_drop`` (discard the picture up to the next start). The
+  residual path reports ``res_picture_taken`` for each beat with
+  ``res_picture_start`` taken at the port, and the decoder clears
+  ``res_picture_room`` while the residual link is 6 pictures ahead of the
+  command link. The decoder also sends ``rp_dpcm_row``, ``rp_dpcm_column`` and ``rp_size_select``,
   decoded from each descriptor, so that the residual path takes them from
   registers.
 
@@ -165,7 +168,10 @@ because the output register must know at the same edge whether its beat was
 taken. It reaches no output without a register between.
 
 Every unit has ``clk``, its own synchronous reset ``rst_n`` from the reset
-registers, and ``scan_en`` for the test enable of its clock gates.
+registers, and ``scan_en`` for the test enable of its clock gates. The
+decoder, the residual path and reconstruction also take ``rst_pin_n``, the
+pin register's output, which clears ``cmd_ready``, ``res_ready`` and
+``rec_valid``.
 
 Memories
 --------
