@@ -90,6 +90,12 @@ puts a delay cell in front of each endpoint whose hold slack is under 10
 ps on the routed database, which is where final-8's -14.5 ps hold hop was
 mended, but no such ECO has run on this RTL.
 
+The same scratch session reads the slew at the ten SRAM clock pins
+(``report_slews``, placement parasitics): 58 to 91 ps at the transpose
+banks, 167 to 199 ps at the residual buffers, 193 and 224 ps at line
+buffers 1 and 2, and 410 and 468 ps at line buffers 0 and 3, whose clock
+buffers stand beside taps 175 and 195 um away (``flow/sram_clock.tcl``).
+
 Not run on grt-10: the ECO, the final report, sign-off, our own checks on a
 final database, and the hand-off views. The two slew misses at global
 routing are for the ECO's load splitting. The layout picture is

@@ -106,9 +106,15 @@ bench at the head, and grt-10 is the head RTL at global routing.
   47.05, setup +10.1 ps, hold +7.5 ps at FF. The scan restitch still makes
   hops from early-clocked port registers to gated flops, which the fix ECO
   mends with delay cells.
-* The clock pin of `u_line_buf[2]`'s SRAM saw 442.7 ps of slew by the ECO
-  session's own timing on final-8; sign-off's clocks check counts register
-  clock pins only. Not repaired and not measured on final-10 or grt-10.
+* SRAM clock pins see slow edges where `flow/sram_clock.tcl` picks a tap
+  far from the macro and one `BUFx8` drives the whole wire. On grt-10's
+  database with placement parasitics the clock pins of `u_line_buf[0]` and
+  `u_line_buf[3]` saw up to 410 and 468 ps (175 and 195 um from their
+  taps), the residual buffers and the other line buffers 190 to 224 ps;
+  final-8 had 442.7 ps at `u_line_buf[2]`. The fakeram views set no limit
+  there and sign-off's clocks check counts register clock pins only, so no
+  check fails, but the SRAM timing is read far outside a normal clock
+  edge. A repeater on the long wires is not built.
 * Detailed routing needs about 55 GB of memory and swap together; on these
   47 GB machines a 40 GB swap file under `/var/cache` is added by hand
   (router peak 47.8 GB on final-8 and final-10).
