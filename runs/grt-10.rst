@@ -96,6 +96,15 @@ banks, 167 to 199 ps at the residual buffers, 193 and 224 ps at line
 buffers 1 and 2, and 410 and 468 ps at line buffers 0 and 3, whose clock
 buffers stand beside taps 175 and 195 um away (``flow/sram_clock.tcl``).
 
+A scratch trial on grt-10's tree-stage database (not committed) put a
+``BUFx8`` halfway along each of the three SRAM clock wires over 100 um and
+legalized it. With placement parasitics the clock pins then saw 152 ps at
+line buffer 0, 145 ps at line buffer 2 and 200 ps at line buffer 3, but
+line buffers 0 and 3 were clocked 34 and 42 ps earlier, and the setup slack
+of the paths into line buffer 3 fell from 61.8 to 22.4 ps (line buffer 0
+from 59.9 to 27.8 ps). The tap choice in ``flow/sram_clock.tcl`` would have
+to count the repeater's delay before this goes into the flow.
+
 Not run on grt-10: the ECO, the final report, sign-off, our own checks on a
 final database, and the hand-off views. The two slew misses at global
 routing are for the ECO's load splitting. The layout picture is

@@ -114,7 +114,9 @@ bench at the head, and grt-10 is the head RTL at global routing.
   final-8 had 442.7 ps at `u_line_buf[2]`. The fakeram views set no limit
   there and sign-off's clocks check counts register clock pins only, so no
   check fails, but the SRAM timing is read far outside a normal clock
-  edge. A repeater on the long wires is not built.
+  edge. A midpoint repeater, tried by hand on grt-10, brings them under
+  200 ps but clocks those SRAMs up to 42 ps earlier, so the tap choice
+  must count it; it is not in the flow (`runs/grt-10.rst`).
 * Detailed routing needs about 55 GB of memory and swap together; on these
   47 GB machines a 40 GB swap file under `/var/cache` is added by hand
   (router peak 47.8 GB on final-8 and final-10).
