@@ -48,7 +48,7 @@ bench at the head, and grt-10 is the head RTL at global routing.
 | Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.06 ps (+11.0 on final-8 before its fix ECO); head RTL after the repair at global routing -0.49 ps | final-10; grt-10 |
 | Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +7.5 ps at FF, +11.0 ps at SS, +11.4 ps at TT (final-8: -14.5 ps at SS on one scan hop); head RTL after the repair at global routing -14.7 ps | final-10; grt-10 |
 | Scan shift at 200 MHz | setup and hold >= 0 | setup +2,541 ps at SS; hold as in func | final-10 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on grt-10's synthesized netlist of it (gatesim, 12 runs from four starts each); the final netlist does not exist yet (final-10's passed on the RTL of 01d8b3f) | bench at the head; `signoff run --only gatesim` at b80f6dd on grt-10; final-10 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on grt-10's synthesized netlist of it (gatesim, 12 runs from four starts each); the final netlist does not exist yet (final-10's passed on the RTL of 01d8b3f) | bench at the head; `signoff run --only gatesim` at 45e4a99 on grt-10; final-10 |
 | Equivalence, final to synthesized | every register | every register equal | final-10 |
 | Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 17,773 registers rest on random cycles, the rest proved | final-10 |
 | Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | bench at 29021d1 |
