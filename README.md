@@ -59,7 +59,7 @@ bench at the head, and grt-10 is the head RTL at global routing.
 | No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
 | Cells | about 48,000 (planned 96,000) | head RTL: 131,735 synthesized, 143,298 after global routing without taps and fill; final-10: 130,237 synthesized, 141,911 at the end | grt-10; final-10, `make cells` |
 | Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.4% at the end (cells and macros) | final-10, floorplan check |
-| Scan | 16 balanced chains | 16 chains of 1,088 and 1,089 flops; the shift simulation flushes every chain of the final netlist | final-10, scan check |
+| Scan | 16 balanced chains | 16 chains of 1,088 and 1,089 flops, and the shift simulation flushes every chain of the final netlist (final-10); the head RTL's 17,613 flops in 16 chains of 1,100 and 1,101 (grt-10, not flushed) | final-10, scan check; grt-10 |
 | Clock gating | throughout | 94.5% of 17,409 flops behind a gate | final-10, clock report |
 | Port-register skew | sign-off's limit 47.05 ps | 46.8 ps at SS (0 of 963 over), 33.3 ps at TT, 26.0 ps at FF | final-10 |
 | Clock slew at TT | at most 60 ps | 56.0 ps, 0 of 17,409 register clock pins over | final-10 |
@@ -69,7 +69,7 @@ bench at the head, and grt-10 is the head RTL at global routing.
 | DRC | no class beyond a stock block's | passes | final-10 |
 | LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-10 |
 | SLVT share | at most 28% of cells | 15.4% (21,849 of 141,911) | final-10, cell count |
-| No control output unknown after reset | four-state simulation | pass on the RTL | xcheck |
+| No control output unknown after reset | four-state simulation | pass on the RTL at the head | xcheck |
 | Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.060% on VDD, 1.023% on VSS | final-10 |
 | Power | on the workload | 83.85 mW at TT in func | final-10 |
 
