@@ -119,8 +119,11 @@ run or test that covers it. Bench runs are named by their plusargs
      - Blocks the function after reset
      - A picture number on both links (``picture_id`` and
        ``res_picture_id``). After reset the link that is behind is dropped
-       until the numbers agree.
-     - ``test=reset`` (commands ahead and residuals ahead)
+       until the numbers agree. Each link is held at most 6 pictures ahead
+       of the other, so the difference after a reset stays within what the
+       4-bit numbers resolve.
+     - ``test=reset`` (commands ahead, residuals ahead, and links 10
+       pictures apart both ways)
    * - S2
      - The transpose bank breaks the 10-cycle dependency budget from 8x8
        up. A dependent horizontal 8x8 has its eighth column at cycle 14 and
@@ -167,8 +170,11 @@ run or test that covers it. Bench runs are named by their plusargs
        p[N-1][-1] as read whatever its availability bit says, because that
        sample becomes the next TU's corner. In a trial of that change
        alone both runs pass, as do ``test=random``, ``test=stall`` and
-       ``test=overlap`` with seeds 41 to 60.
-     - ``test=random,seed=40``, now among the bench's runs;
+       ``test=overlap`` with seeds 41 to 60. The reference fill always
+       makes the request whose answer carries that sample, even where its
+       walk ends before it.
+     - ``test=random,seed=40``, now among the bench's runs, and the
+       top-of-row and late-request cases of ``test=handover``;
        ``test=stall,seed=24`` run by hand, since sign-off takes at most 12
        runs
    * - R12
