@@ -8,8 +8,7 @@ register in the residual path) changed the RTL after final-10. grt-10 is
 ``make grt NUM_CORES=10`` from an empty build at f5d3b71 (RTL of 95aa625),
 with every flow setting as on final-8. It shows what the mends cost at
 synthesis and whether the tree stage and global routing still close.
-Detailed routing (``make drt1 NUM_CORES=14``) was started on its database
-afterwards; the README gives how far it got.
+``make drt1 NUM_CORES=14`` then routed its database in detail.
 
 ========================================== ================== ==================
 Measure                                    grt-10             final-8 (RTL of
@@ -90,11 +89,35 @@ puts a delay cell in front of each endpoint whose hold slack is under 10
 ps on the routed database, which is where final-8's -14.5 ps hold hop was
 mended, but no such ECO has run on this RTL.
 
-The same scratch session reads the slew at the ten SRAM clock pins
-(``report_slews``, placement parasitics): 58 to 91 ps at the transpose
-banks, 167 to 199 ps at the residual buffers, 193 and 224 ps at line
-buffers 1 and 2, and 410 and 468 ps at line buffers 0 and 3, whose clock
-buffers stand beside taps 175 and 195 um away (``flow/sram_clock.tcl``).
+Detailed routing
+----------------
+
+The router ended with no marker after 2 h 6 min (7,563 s at 14 threads,
+peak 47.8 GB with swap beside it), against 3 h 7 min on final-8:
+
+======= ========== =========
+Round   Markers    Minutes
+======= ========== =========
+0       37,371     26.7
+1       4,214      43.8
+2       2,475      28.4
+3       92         15.0
+4 to 6  6, 5, 5    4.1
+last    0
+======= ========== =========
+
+It left 1,040,713 um of wire and 1,491,124 vias, M2 to M7, and the
+antenna check found no violation.
+
+SRAM clock pins
+---------------
+
+A scratch session on the global-route database reads the slew at the ten
+SRAM clock pins (``report_slews``, placement parasitics): 58 to 91 ps at
+the transpose banks, 167 to 199 ps at the residual buffers, 193 and 224 ps
+at line buffers 1 and 2, and 410 and 468 ps at line buffers 0 and 3, whose
+clock buffers stand beside taps 175 and 195 um away
+(``flow/sram_clock.tcl``).
 
 A scratch trial on grt-10's tree-stage database (not committed) put a
 ``BUFx8`` halfway along each of the three SRAM clock wires over 100 um and

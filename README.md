@@ -19,12 +19,13 @@ wrong pictures, link readies that still took a transfer at the first edge
 in reset, and a one-cycle gap inside a TU. That RTL (last changed at
 95aa625) passes the bench, coverage, mutants and the four-state check, and
 grt-10 (`runs/grt-10.rst`) took it from an empty build through synthesis,
-placement, the tree stage and global routing with its repairs:
-no overflow, 143,298 cells, and after the repair at global routing setup
--0.49 ps and hold -14.7 ps on global-route parasitics. The fix ECO, which
-mends such hold endpoints on the routed database, has not run on it. No
-sign-off run or hand-off views exist for the head RTL, because `make
-signoff` from an empty build takes about 11 h here, longer than a session.
+placement, the tree stage and global routing with its repairs (no
+overflow, 143,298 cells, setup -0.49 ps and hold -14.7 ps on global-route
+parasitics), and then through every detailed-route round, which ended with
+no marker after 2 h 6 min. The fix ECO, which mends such hold endpoints on
+the routed database, has not run on it, and no full sign-off run or
+hand-off views exist for the head RTL, because `make signoff` from an
+empty build takes about 10 h here, longer than a session.
 
 The last sign-off verdict is final-10's (`runs/final-10.rst`), on the RTL
 of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
@@ -65,7 +66,7 @@ bench at the head, and grt-10 is the head RTL at global routing.
 | Clock slew at TT | at most 60 ps | 56.0 ps, 0 of 17,409 register clock pins over | final-10 |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 310.3 ps at SS); capacitance passes; every input port buffered | final-10 |
 | Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-10, floorplan check |
-| Detailed route | no marker | no marker after round 6 of the fix ECO's route; routing check: 0 opens, 0 shorts | final-10 |
+| Detailed route | no marker | no marker after round 6 of the fix ECO's route; routing check: 0 opens, 0 shorts (final-10); head RTL: no marker after the last round, 2 h 6 min (grt-10) | final-10; grt-10 |
 | DRC | no class beyond a stock block's | passes | final-10 |
 | LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-10 |
 | SLVT share | at most 28% of cells | 15.4% (21,849 of 141,911) | final-10, cell count |
@@ -75,11 +76,11 @@ bench at the head, and grt-10 is the head RTL at global routing.
 
 ## What is open
 
-* The head RTL has no routed layout, sign-off run or hand-off views, and
-  the gate-level bench has run only on its synthesized netlist. grt-10
-  reached global routing; detailed routing,
-  the ECO, the final report, sign-off, our own checks on the final database
-  and `make handoff` (which now writes the func and shift constraints as
+* The head RTL has no full sign-off run or hand-off views, and the
+  gate-level bench has run only on its synthesized netlist. grt-10 reached
+  a routed database with no marker; the fix ECO, the final report, the
+  full sign-off run, our own checks on the final database and `make
+  handoff` (which now writes the func and shift constraints as
   sign-off reads them) have not run on it. The table's layout figures are
   final-10's, of the RTL before the mends.
 * No clean `make signoff` with `ECO=fix` the default has run. It takes
