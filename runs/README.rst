@@ -141,6 +141,15 @@ grt-10     f5d3b71  global route    -0.49     -0.85     -14.7 ps  0             
            (RTL of  and repair,     (after    (after    (after    (1,306,204 um)          (after
            95aa625) mended RTL      repair)   repair)   784 hold                          GR)
                                                         buffers)
+final-11   70297ce  grt-10's        +12.0     0         +1.6 at   0              0 router 143,298   293.2 x 195.5 um,
+           (RTL of  routed          (sign-    (sign-    SS, +4.2                 markers; (end)     52.7% (end)
+           95aa625) database, swap  off)      off)      at FF                    1 M4
+                    ECO, GDS,                           (sign-                   corner
+                    sign-off run:                       off)                     spacing
+                    fails on                                                     at sign-
+                    clocks,                                                      off; DRC
+                    electrical,                                                  and LVS
+                    routing                                                      pass
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -206,3 +215,6 @@ Records:
   worst throughput figures it gives
 * ``grt-10.rst``: the RTL with the four mends of this round from an empty
   build to global routing and its repairs
+* ``final-11.rst``: grt-10's routed database through the swap ECO, the GDS
+  and a sign-off run (setup and hold pass; clocks, electrical and one
+  routing marker fail)

@@ -10,25 +10,31 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-10 after its fix ECO, M3 to M7](runs/images/final-10.png)
+![Routed layout of final-11, the head RTL after the swap ECO, M3 to M7](runs/images/final-11.png)
 
 The design is **not signed off**. The RTL at the head mends four faults
 found after final-10: a top-of-row TU that could wait for ever for a corner
 sample, a reset with one link 8 or more pictures ahead that paired the
-wrong pictures, link readies that still took a transfer at the first edge
-in reset, and a one-cycle gap inside a TU. That RTL (last changed at
-95aa625) passes the bench, coverage, mutants and the four-state check, and
-grt-10 (`runs/grt-10.rst`) took it from an empty build through synthesis,
-placement, the tree stage and global routing with its repairs (no
-overflow, 143,298 cells, setup -0.49 ps and hold -14.7 ps on global-route
-parasitics), and then through every detailed-route round, which ended with
-no marker after 2 h 6 min. The fix ECO, which mends such hold endpoints on
-the routed database, has not run on it, and no full sign-off run or
-hand-off views exist for the head RTL, because `make signoff` from an
-empty build takes about 10 h here, longer than a session.
+wrong pictures, link readies and `rec_valid` that still took a transfer at
+the first edge in reset, and a one-cycle gap inside a TU. That RTL (last
+changed at 95aa625) passes the bench, coverage, mutants and the four-state
+check. grt-10 (`runs/grt-10.rst`) took it from an empty build to a routed
+database with no marker, and final-11 (`runs/final-11.rst`) took that
+database through the swap ECO (`ECO=swap`), the GDS and a sign-off run in
+two parts (coverage, mutants and `record` left out, drc and lvs run apart):
+`SIGNOFF FAIL gandera_ipr (not signed off): 20 passed; failed: routing,
+clocks, electrical; open: goals`, with drc and lvs passing. Setup (+12.0
+ps) and hold (+1.6 ps at SS, +4.2 ps at FF) pass. What fails is slew just
+over 320 ps on 2 pins at SS and 38 at FF and a bare `scan_in[1]`, which the
+fix ECO mends but which was not run (its route takes over 3 h), the
+port-register skew at SS (51.8 ps against 47.05) and the clock slew at TT
+on 21 register clock pins (89.3 ps against 60), which come from the tree
+stage, and one M4 corner-spacing marker. A clean `make signoff` takes about
+10 h here, longer than a session, so no hand-off views exist for the head
+RTL.
 
-The last sign-off verdict is final-10's (`runs/final-10.rst`), on the RTL
-of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
+The last passing verdict short of the goals is final-10's
+(`runs/final-10.rst`), on the RTL of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
 off): 27 passed; open: goals`. Every check passed there, and the
 specification's two throughput goals stayed open. final-10 took final-8's
 routed database (`make signoff` from an empty build on 0e1daf8) through
@@ -40,49 +46,52 @@ figures in the table below describe that older RTL.
 
 ## Targets and results
 
-Each row names its run. final-10 is the layout of the RTL of 01d8b3f.
-The bench, coverage, mutant and throughput figures are from the RTL and
-bench at the head, and grt-10 is the head RTL at global routing.
+Each row names its run. final-11 is the head RTL's layout (grt-10's routed
+database after the swap ECO, commit 70297ce, sign-off without coverage,
+mutants and `record`); final-10 is the layout of the RTL of 01d8b3f before
+the mends, after the fix ECO. The bench, coverage, mutant and throughput
+figures are from the RTL and bench at the head.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.06 ps (+11.0 on final-8 before its fix ECO); head RTL after the repair at global routing -0.49 ps | final-10; grt-10 |
-| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +7.5 ps at FF, +11.0 ps at SS, +11.4 ps at TT (final-8: -14.5 ps at SS on one scan hop); head RTL after the repair at global routing -14.7 ps | final-10; grt-10 |
-| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,541 ps at SS; hold as in func | final-10 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on grt-10's synthesized netlist of it (gatesim, 12 runs from four starts each); the final netlist does not exist yet (final-10's passed on the RTL of 01d8b3f) | bench at the head; `signoff run --only gatesim` at 45e4a99 on grt-10; final-10 |
-| Equivalence, final to synthesized | every register | every register equal | final-10 |
-| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 17,773 registers rest on random cycles, the rest proved | final-10 |
+| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +12.0 ps (final-10: +10.06 ps) | final-11 |
+| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +1.6 ps at SS, +4.2 ps at FF, +9.3 ps at TT (final-10: +7.5 ps at FF) | final-11 |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,555 ps at SS; hold as in func | final-11 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on final-11's synthesized and final netlists (gatesim, 24 runs) | bench at the head; final-11 |
+| Equivalence, final to synthesized | every register | every register equal | final-11 |
+| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 197 of 55,162 compare points rest on random cycles, the rest proved | final-11 |
 | Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | bench at 29021d1 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 29021d1 |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 374 in a picture exactly 32 wide (the worst of 2,450 pairs tried there); 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements); 256 only where both arrays fit in a reference file | `make pairs` (`runs/pairs-1.rst`) and the bench workload, head RTL |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds | `make pairs` and the bench workload, head RTL |
 | Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
 | No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
-| Cells | about 48,000 (planned 96,000) | head RTL: 131,735 synthesized, 143,298 after global routing without taps and fill; final-10: 130,237 synthesized, 141,911 at the end | grt-10; final-10, `make cells` |
-| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.4% at the end (cells and macros) | final-10, floorplan check |
-| Scan | 16 balanced chains | 16 chains of 1,088 and 1,089 flops, and the shift simulation flushes every chain of the final netlist (final-10); the head RTL's 17,613 flops in 16 chains of 1,100 and 1,101 (grt-10, not flushed) | final-10, scan check; grt-10 |
-| Clock gating | throughout | 94.5% of 17,409 flops behind a gate | final-10, clock report |
-| Port-register skew | sign-off's limit 47.05 ps | 46.8 ps at SS (0 of 963 over), 33.3 ps at TT, 26.0 ps at FF | final-10 |
-| Clock slew at TT | at most 60 ps | 56.0 ps, 0 of 17,409 register clock pins over | final-10 |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 310.3 ps at SS); capacitance passes; every input port buffered | final-10 |
-| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-10, floorplan check |
-| Detailed route | no marker | no marker after round 6 of the fix ECO's route; routing check: 0 opens, 0 shorts (final-10); head RTL: no marker after the last round, 2 h 6 min (grt-10) | final-10; grt-10 |
-| DRC | no class beyond a stock block's | passes | final-10 |
-| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-10 |
-| SLVT share | at most 28% of cells | 15.4% (21,849 of 141,911) | final-10, cell count |
+| Cells | about 48,000 (planned 96,000) | 131,735 synthesized, 143,298 placed at the end without taps and fill | final-11, `make cells` |
+| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | final-11, floorplan check |
+| Scan | 16 balanced chains | 16 chains of 1,100 and 1,101 flops; the shift simulation flushes every chain of the final netlist | final-11, scan check |
+| Clock gating | throughout | 94.5% of 17,613 flops behind a gate | final-11, clock report |
+| Port-register skew | sign-off's limit 47.05 ps | **fails**: 51.8 ps at SS (63 of 961 over); 36.8 ps at TT, 28.5 ps at FF (final-10: 46.8 ps at SS) | final-11 |
+| Clock slew at TT | at most 60 ps | **fails**: 89.3 ps, 21 of 17,613 register clock pins over (final-10: 56.0 ps) | final-11 |
+| Slew and capacitance | Liberty and SDC limits | **fails**: 2 pins over at SS and 38 at FF (worst 335.8 ps), `scan_in[1]` unbuffered; capacitance passes (final-10 passed after its fix ECO) | final-11 |
+| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-11, floorplan check |
+| Detailed route | no marker | the router ends with no marker; sign-off's routing check finds one M4 corner spacing, 0 opens, 0 shorts | grt-10, final-11 |
+| DRC | no class beyond a stock block's | passes | final-11 |
+| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-11 |
+| SLVT share | at most 28% of cells | 15.7% (22,501 of 143,298) | final-11, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL at the head | xcheck |
-| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.060% on VDD, 1.023% on VSS | final-10 |
-| Power | on the workload | 83.85 mW at TT in func | final-10 |
+| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.054% on VDD, 1.111% on VSS | final-11 |
+| Power | on the workload | 85.01 mW at TT in func | final-11 |
 
 ## What is open
 
-* The head RTL has no full sign-off run or hand-off views, and the
-  gate-level bench has run only on its synthesized netlist. grt-10 reached
-  a routed database with no marker; the fix ECO, the final report, the
-  full sign-off run, our own checks on the final database and `make
-  handoff` (which now writes the func and shift constraints as
-  sign-off reads them) have not run on it. The table's layout figures are
-  final-10's, of the RTL before the mends.
+* The head RTL's layout (final-11) fails sign-off on clocks (port-register
+  skew 51.8 ps at SS against 47.05, clock slew 89.3 ps at TT on 21 register
+  clock pins), electrical (slew on 2 pins at SS and 38 at FF, `scan_in[1]`
+  unbuffered) and routing (one M4 corner spacing). The fix ECO, which
+  splits such slew loads and buffers a bare input, was not run; the clock
+  failures need tree-stage work. No hand-off views exist for the head RTL,
+  and `make handoff`'s new func and shift constraints have not been written
+  from a routed database.
 * No clean `make signoff` with `ECO=fix` the default has run. It takes
   about 11 h on this machine (8 h to the swap ECO, 3 h 34 min for the fix
   ECO, whose route redoes a fifth of the nets), longer than a session.
@@ -104,10 +113,9 @@ bench at the head, and grt-10 is the head RTL at global routing.
   that no stall touched.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* Margins on final-10 were thin: port-register skew 46.8 ps at SS against
-  47.05, setup +10.1 ps, hold +7.5 ps at FF. The scan restitch still makes
-  hops from early-clocked port registers to gated flops, which the fix ECO
-  mends with delay cells.
+* Margins are thin: on final-11 setup +12.0 ps and hold +1.6 ps at SS. The
+  scan restitch still makes hops from early-clocked port registers to
+  gated flops, which the fix ECO mends with delay cells where needed.
 * SRAM clock pins see slow edges where `flow/sram_clock.tcl` picks a tap
   far from the macro and one `BUFx8` drives the whole wire. On grt-10's
   database with placement parasitics the clock pins of `u_line_buf[0]` and
