@@ -14,8 +14,8 @@ the north. The reconstruction link and ``scan_out`` are on the south edge,
 toward the loop filter, with ``rec_data`` grouped by plane. ``xbus_in`` is on
 the west edge and ``xbus_out`` on the east edge, both centred on the logic
 band halfway between the south edge of the core and the foot of the macro
-row. With final-10's core of 195.48 um and the 84 um SRAMs that is 55.7 um
-above the south edge of the core. The memory interface therefore sits to
+row. In final-11's pin order both buses are centred 56.82 um above the
+south edge of the die (55.74 um above the core's), from 36.16 to 77.48 um. The memory interface therefore sits to
 the west and the inter-prediction block to the east. Signal pins are on M4 and M5, and the
 macro uses M1 to M7 for signals. M8 and M9 over the block are its supply
 straps, and the chip's M8 and M9 grid must land on them.
@@ -68,12 +68,11 @@ their reference pin. The timing models come from the func file without the
 driving cell, since the chip drives the ports itself, and each is written
 in a session with one corner loaded.
 
-The views on record are final-10's, written by its ``make signoff`` at
-commit 46605a1 (``runs/final-10.rst``), and they are of the RTL of
-01d8b3f. Its routing passes sign-off's router, DRC and LVS checks and its
-netlist passes equivalence and the gate-level bench. Those views still
-carried the flow's own ``6_final.sdc`` in place of the two mode files, and
-their timing models were built from it. The RTL at the head mends four
-faults at the links and in the reference fill (the interface document's
-Reset section gives the new ready timing), and it has not been laid out to
-a routed database, so no views of it exist yet.
+The views on record are final-11's (``runs/final-11.rst``), written by
+``make handoff`` at commit c7bf3d1 from the head RTL's routed database
+after the swap ECO. That layout passes sign-off's timing, DRC, LVS,
+equivalence and gate-level checks, but not its clocks, electrical and
+routing checks, so the views are for floorplanning and early timing at the
+chip level and will be written again once those pass. The port registers
+there spread 51.8 ps at SS against the 47.05 ps allowed, so the chip-level
+tree must take the block's clock latency from these views.

@@ -101,6 +101,14 @@ flushes all 16 chains, and the clock report gives 94.5% of 17,613 flops
 behind a gate, input-register clock arrivals of 409.2 to 482.2 ps and
 output-register arrivals of 431.7 to 474.7 ps at SS.
 
-Not run: coverage, mutants and ``record`` in this sign-off run, the fix
-ECO, and the hand-off views. The layout picture is
+``make handoff ECO=swap NUM_CORES=8`` then wrote the hand-off views in
+366 s: the func and shift constraints from ``flow/handoff_sdc.tcl`` (func
+with ``set_case_analysis 0`` on ``scan_en``, shift with 1, 1,948 port
+budgets on a reference pin, no trace of the tree stage's ``scan_en``
+budget), the SS and FF timing models from the func file, the LEF abstract
+and the pin order, whose ``xbus_in`` and ``xbus_out`` pins are centred
+56.82 um above the die's south edge.
+
+Not run: coverage, mutants and ``record`` in this sign-off run, and the fix
+ECO. The layout picture is
 ``runs/images/final-11.png`` (M3 to M7 of ``6_final.odb``).

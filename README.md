@@ -30,8 +30,7 @@ fix ECO mends but which was not run (its route takes over 3 h), the
 port-register skew at SS (51.8 ps against 47.05) and the clock slew at TT
 on 21 register clock pins (89.3 ps against 60), which come from the tree
 stage, and one M4 corner-spacing marker. A clean `make signoff` takes about
-10 h here, longer than a session, so no hand-off views exist for the head
-RTL.
+10 h here, longer than a session. `make handoff` wrote final-11's views.
 
 The last passing verdict short of the goals is final-10's
 (`runs/final-10.rst`), on the RTL of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
@@ -89,9 +88,9 @@ figures are from the RTL and bench at the head.
   clock pins), electrical (slew on 2 pins at SS and 38 at FF, `scan_in[1]`
   unbuffered) and routing (one M4 corner spacing). The fix ECO, which
   splits such slew loads and buffers a bare input, was not run; the clock
-  failures need tree-stage work. No hand-off views exist for the head RTL,
-  and `make handoff`'s new func and shift constraints have not been written
-  from a routed database.
+  failures need tree-stage work. The hand-off views, with the func and
+  shift constraints as sign-off reads them, were written from final-11
+  (`make handoff`, 366 s) and carry these misses.
 * No clean `make signoff` with `ECO=fix` the default has run. It takes
   about 11 h on this machine (8 h to the swap ECO, 3 h 34 min for the fix
   ECO, whose route redoes a fifth of the nets), longer than a session.
