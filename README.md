@@ -30,7 +30,8 @@ fix ECO mends but which was not run (its route takes over 3 h), the
 port-register skew at SS (51.8 ps against 47.05) and the clock slew at TT
 on 21 register clock pins (89.3 ps against 60), which come from the tree
 stage, and one M4 corner-spacing marker. A clean `make signoff` takes about
-10 h here, longer than a session. `make handoff` wrote final-11's views.
+8.5 h here with the fix ECO, longer than a session. `make handoff` wrote
+final-11's views.
 
 The last passing verdict short of the goals is final-10's
 (`runs/final-10.rst`), on the RTL of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
@@ -91,9 +92,13 @@ figures are from the RTL and bench at the head.
   failures need tree-stage work. The hand-off views, with the func and
   shift constraints as sign-off reads them, were written from final-11
   (`make handoff`, 366 s) and carry these misses.
-* No clean `make signoff` with `ECO=fix` the default has run. It takes
-  about 11 h on this machine (8 h to the swap ECO, 3 h 34 min for the fix
-  ECO, whose route redoes a fifth of the nets), longer than a session.
+* No clean `make signoff` with `ECO=fix` the default has run. grt-10 and
+  final-11 came from an empty build stage by stage with `ECO=swap`: 1 h 53
+  min to global routing at 10 threads, 2 h 6 min of detailed routing, 14
+  min of swap ECO and final stage, and about 40 min of sign-off in two
+  parts. The fix ECO adds about 3.5 h (its route redoes a fifth of the
+  nets), so a clean run with the default takes about 8.5 h, longer than a
+  session.
 * Throughput, size and dependent latency. In the pair sweep two
   independent 32x32 TUs take up to 326 cycles, and 374 in a picture exactly
   32 wide, where a top-of-row TU waits for the whole write-back of the TU
