@@ -107,8 +107,14 @@ route: drt1
 # final-10). ECO=swap stops after the swaps and needs no new routing.
 # ECO=0 takes the routed database as it is. ECO=1 runs the full repair
 # (flow/eco.tcl), whose own detailed route starts from routed wires as the
-# continuation does.
+# continuation does. The fix ECO's clock edits (flow/eco_clock.tcl) move
+# leaf buffers that stand far from their sinks and delay clock-gate branches
+# whose port registers are clocked early. ECO_REROUTE_NETS names nets that
+# lose their wires and are routed again: net17500 of grt-10's routed
+# database met an SRAM pin with an M4 corner-spacing marker at sign-off
+# (final-11) that the router's own check did not report.
 ECO ?= fix
+ECO_REROUTE_NETS ?= net17500
 SWAP_STEP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap
 ifeq ($(ECO),1)
@@ -117,13 +123,13 @@ else ifeq ($(ECO),swap)
 ECO_STEP = $(SWAP_STEP)
 else ifeq ($(ECO),fix)
 ECO_STEP = $(SWAP_STEP) ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_2_route_swap.odb && \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)'
 else
 ECO_STEP = cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
 endif
 
 eco: route
-	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/drt_edges.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
+	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/drt_edges.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
 	  $(ECO_STEP) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco

@@ -102,6 +102,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
 global_route -start_incremental
 
+# Clock edits: leaf buffers far from their sinks, early port-register roots
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+
 # Hold
 set added 0
 foreach round {1 2 3} {
@@ -211,7 +214,8 @@ foreach name [dict keys $nets] {
     set load [lindex $loads 0]
     lassign [pin_xy $load] lx ly
     set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
-    set count [expr {int(ceil($distance / [env_or ECO_REPEATER_STEP 40.0])) - 1}]
+    # At least one: a net under one step long still has a slow pin
+    set count [expr {max(1, int(ceil($distance / [env_or ECO_REPEATER_STEP 40.0])) - 1)}]
     set cell [expr {$clock ? $clock_buffer : $master}]
     for {set i $count} {$i >= 1} {incr i -1} {
       set f [expr {$i / ($count + 1.0)}]
@@ -316,6 +320,20 @@ puts "eco_fix: $added delay cells for hold, $split nets mended for slew ($repeat
 eco_place_new $block $old_insts
 
 set changed [eco_changed_nets $block $before]
+# Nets named in ECO_REROUTE_NETS (a sign-off routing marker the router's own
+# check did not report) lose their wires too and are routed again
+foreach name [env_or ECO_REROUTE_NETS ""] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    # The names belong to one routed database; another has other net names
+    puts "eco_fix: ECO_REROUTE_NETS names $name, which is not a net of this database; nothing routed again for it"
+    continue
+  }
+  puts "eco_fix: $name routed again (ECO_REROUTE_NETS)"
+  if {[lsearch -exact $changed $net] < 0} {
+    lappend changed $net
+  }
+}
 puts "eco_fix: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells more, [llength $changed] nets to route again:"
 foreach net $changed {
   puts "  [$net getName]"
