@@ -109,7 +109,9 @@ route: drt1
 # (flow/eco.tcl), whose own detailed route starts from routed wires as the
 # continuation does. The fix ECO's clock edits (flow/eco_clock.tcl) move
 # leaf buffers that stand far from their sinks and delay clock-gate branches
-# whose port registers are clocked early. ECO_REROUTE_NETS names nets that
+# whose port registers are clocked early; after its route the drivers of
+# register clock pins still slow at SS become SLVT (flow/eco_clock_swap.tcl,
+# on parasitics extracted from the routed result). ECO_REROUTE_NETS names nets that
 # lose their wires and are routed again: net17500 of grt-10's routed
 # database met an SRAM pin with an M4 corner-spacing marker at sign-off
 # (final-11) that the router's own check did not report.
@@ -123,13 +125,16 @@ else ifeq ($(ECO),swap)
 ECO_STEP = $(SWAP_STEP)
 else ifeq ($(ECO),fix)
 ECO_STEP = $(SWAP_STEP) ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_2_route_swap.odb && \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)'
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract_fix \
+    ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_SPEF=5_2_route_fix.spef && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_swap
 else
 ECO_STEP = cp $(RESULTS)/5_2_route_pre_eco.odb $(RESULTS)/5_2_route.odb
 endif
 
 eco: route
-	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/drt_edges.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
+	$(call stage,eco-$(ECO),$(STAMPS)/route-$(DRT_CONTINUE) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_fix.tcl flow/eco_clock.tcl flow/eco_clock_swap.tcl flow/drt_edges.tcl flow/regs_branch.tcl flow/upper_layer_rc.tcl, \
 	  $(ECO_STEP) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco
