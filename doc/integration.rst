@@ -14,7 +14,7 @@ the north. The reconstruction link and ``scan_out`` are on the south edge,
 toward the loop filter, with ``rec_data`` grouped by plane. ``xbus_in`` is on
 the west edge and ``xbus_out`` on the east edge, both centred on the logic
 band halfway between the south edge of the core and the foot of the macro
-row. In final-11's pin order both buses are centred 56.82 um above the
+row. In final-12's pin order (placed at the floorplan, as in final-11) both buses are centred 56.82 um above the
 south edge of the die (55.74 um above the core's), from 36.16 to 77.48 um. The memory interface therefore sits to
 the west and the inter-prediction block to the east. Signal pins are on M4 and M5, and the
 macro uses M1 to M7 for signals. M8 and M9 over the block are its supply
@@ -68,11 +68,10 @@ their reference pin. The timing models come from the func file without the
 driving cell, since the chip drives the ports itself, and each is written
 in a session with one corner loaded.
 
-The views on record are final-11's (``runs/final-11.rst``), written by
-``make handoff`` at commit c7bf3d1 from the head RTL's routed database
-after the swap ECO. That layout passes sign-off's timing, DRC, LVS,
-equivalence and gate-level checks, but not its clocks, electrical and
-routing checks, so the views are for floorplanning and early timing at the
-chip level and will be written again once those pass. The port registers
-there spread 51.8 ps at SS against the 47.05 ps allowed, so the chip-level
-tree must take the block's clock latency from these views.
+The views on record are final-12's (``runs/final-12.rst``), written by
+``make handoff`` within ``make signoff`` at commit fa2b8f7 from the head
+RTL's routed database after the fix ECO and the clock swap. That layout
+passes every sign-off check; only the specification's throughput goals are
+open. The port registers there arrive within 44.0 ps of the mean register
+arrival at SS (47.05 ps allowed), and the chip-level tree takes the
+block's clock latency from these views.

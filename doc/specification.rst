@@ -378,6 +378,19 @@ Port registers behind a clock gate stay where the gate puts them. On cts-3
 it moved 582 port registers onto 77 buffers and clocked them at 205.7 to
 257.1 ps at FF against a target of 240.4 ps.
 
+The fix ECO on the routed database (``flow/eco_clock.tcl``) mends two
+clock misses that the tree stage can leave. A leaf buffer whose sinks' centre
+lies over 25 um away, with a sink over 75 ps of slew at SS, moves to that
+centre with its dummy loads. A leaf buffer behind a clock gate whose port
+registers arrive over 47 ps before the mean register arrival at SS (in the
+ECO session's figures, about 7% above sign-off's) gets a buffer of its own
+master in front of it, round by round until none is early. On grt-10's
+routed database the first moved a leaf buffer 89.5 um to the 12
+``u_predictor/fill_tu`` registers that it clocks (89.3 ps of clock slew at
+TT on final-11) and two residual-buffer capture leaves about 32 um, and the
+second put 10 buffers in front of the leaves of ``u_residual_path``'s port
+gate, whose registers were 51.8 ps early at SS on final-11.
+
 The repair after the tree mends setup first, with the platform's cells,
 and then hold with the ``HB`` delay cells freed as well, which the
 platform's pattern for weak cells bars from the rest of the flow. Without

@@ -150,6 +150,15 @@ final-11   70297ce  grt-10's        +12.0     0         +1.6 at   0             
                     clocks,                                                      off; DRC
                     electrical,                                                  and LVS
                     routing                                                      pass
+final-12   c5bce34, grt-10's        +10.6     0         +7.1 at   0              0 router 143,334   293.2 x 195.5 um,
+           fa2b8f7  routed          (sign-    (sign-    FF, +15.8                markers; (end)     52.7% (end)
+           (RTL of  database, fix   off)      off)      at SS                    none at
+           95aa625) ECO with clock                      (sign-                   sign-
+                    edits, clock                        off)                     off; DRC
+                    swap, GDS,                                                   and LVS
+                    sign-off OPEN                                                pass
+                    (only the
+                    goals open)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -218,3 +227,7 @@ Records:
 * ``final-11.rst``: grt-10's routed database through the swap ECO, the GDS
   and a sign-off run (setup and hold pass; clocks, electrical and one
   routing marker fail)
+
+* ``final-12.rst``: grt-10's routed database through the fix ECO with the
+  clock edits and the clock swap: the dry runs that set the edits, the
+  route, both sign-off runs (the second OPEN, only the goals open)

@@ -10,95 +10,83 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-11, the head RTL after the swap ECO, M3 to M7](runs/images/final-11.png)
+![Routed layout of final-12, the head RTL after the fix ECO, M3 to M7](runs/images/final-12.png)
 
-The design is **not signed off**. The RTL at the head mends four faults
-found after final-10: a top-of-row TU that could wait for ever for a corner
-sample, a reset with one link 8 or more pictures ahead that paired the
-wrong pictures, link readies and `rec_valid` that still took a transfer at
-the first edge in reset, and a one-cycle gap inside a TU. That RTL (last
-changed at 95aa625) passes the bench, coverage, mutants and the four-state
-check. grt-10 (`runs/grt-10.rst`) took it from an empty build to a routed
-database with no marker, and final-11 (`runs/final-11.rst`) took that
-database through the swap ECO (`ECO=swap`), the GDS and a sign-off run in
-two parts (coverage, mutants and `record` left out, drc and lvs run apart):
-`SIGNOFF FAIL gandera_ipr (not signed off): 20 passed; failed: routing,
-clocks, electrical; open: goals`, with drc and lvs passing. Setup (+12.0
-ps) and hold (+1.6 ps at SS, +4.2 ps at FF) pass. What fails is slew just
-over 320 ps on 2 pins at SS and 38 at FF and a bare `scan_in[1]`, which the
-fix ECO mends but which was not run (its route takes over 3 h), the
-port-register skew at SS (51.8 ps against 47.05) and the clock slew at TT
-on 21 register clock pins (89.3 ps against 60), which come from the tree
-stage, and one M4 corner-spacing marker. A clean `make signoff` takes about
-8.5 h here with the fix ECO, longer than a session. `make handoff` wrote
-final-11's views.
+The design is **not signed off**: its last sign-off run (final-12,
+`runs/final-12.rst`) gives `SIGNOFF OPEN gandera_ipr (not signed off): 27
+passed; open: goals`. Every check passes on the layout; the specification's
+two throughput goals stay open (374 and 33 cycles against 256 and 14), as
+they are a matter of the RTL's architecture.
 
-The last passing verdict short of the goals is final-10's
-(`runs/final-10.rst`), on the RTL of 01d8b3f, before the four mends: `SIGNOFF OPEN gandera_ipr (not signed
-off): 27 passed; open: goals`. Every check passed there, and the
-specification's two throughput goals stayed open. final-10 took final-8's
-routed database (`make signoff` from an empty build on 0e1daf8) through
-the fix ECO at commit 46605a1 (`ECO=fix`, `flow/eco_fix.tcl`: delay cells
-at the hold endpoints within 10 ps, split loads for slew, a buffer for a
-bare scan input, and the wires of nets that reach a pin across a router
-worker's edge removed before routing, `flow/drt_edges.tcl`). Its layout
-figures in the table below describe that older RTL.
+The RTL at the head (last changed at 95aa625) mends four faults found after
+final-10: a top-of-row TU that could wait for ever for a corner sample, a
+reset with one link 8 or more pictures ahead that paired the wrong
+pictures, link readies and `rec_valid` that still took a transfer at the
+first edge in reset, and a one-cycle gap inside a TU. grt-10
+(`runs/grt-10.rst`) took that RTL from an empty build to a routed database
+with no marker. final-12 took that database through the fix ECO, the
+flow's default, with clock edits that final-11's sign-off called for (a
+leaf buffer 89.5 um from its 12 registers moved to them, buffers in front
+of the early leaves of the residual port gate, commit c5bce34), then, after
+a first sign-off whose only failure was five clock pins at 60.655 ps
+against 60 at TT, four clock leaf drivers made SLVT on the routed result
+(`flow/eco_clock_swap.tcl`, commit fa2b8f7), and `make signoff` again.
+Setup is +10.6 ps and hold +15.8 ps at SS and +7.1 ps at FF; the hand-off
+views come from this database. final-11 (`runs/final-11.rst`), the same
+routed database through the swap ECO alone, failed clocks, electrical and
+routing; the scripts it ran are the same files at commit 70297ce with
+`ECO=swap`.
 
 ## Targets and results
 
-Each row names its run. final-11 is the head RTL's layout (grt-10's routed
-database after the swap ECO, commit 70297ce, sign-off without coverage,
-mutants and `record`); final-10 is the layout of the RTL of 01d8b3f before
-the mends, after the fix ECO. The bench, coverage, mutant and throughput
-figures are from the RTL and bench at the head.
+Each row names its run. final-12 is the head RTL's layout (grt-10's routed
+database after the fix ECO and the clock swap, commits c5bce34 and fa2b8f7,
+figures from `make signoff` at fa2b8f7). The bench, coverage, mutant and
+throughput figures are from the RTL and bench at the head.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +12.0 ps (final-10: +10.06 ps) | final-11 |
-| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +1.6 ps at SS, +4.2 ps at FF, +9.3 ps at TT (final-10: +7.5 ps at FF) | final-11 |
-| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,555 ps at SS; hold as in func | final-11 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on final-11's synthesized and final netlists (gatesim, 24 runs) | bench at the head; final-11 |
-| Equivalence, final to synthesized | every register | every register equal | final-11 |
-| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 197 of 55,162 compare points rest on random cycles, the rest proved | final-11 |
-| Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | bench at 29021d1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | bench at 29021d1 |
+| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.6 ps | final-12 |
+| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +15.8 ps at SS, +7.1 ps at FF, +13.9 ps at TT | final-12 |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,553 ps at SS; hold as in func | final-12 |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on final-12's synthesized and final netlists (gatesim, 24 runs) | bench at the head; final-12 |
+| Equivalence, final to synthesized | every register | every register equal | final-12 |
+| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 197 of 17,977 registers' next states rest on random cycles (64 runs of 20,000 cycles, no difference), the rest proved | final-12 |
+| Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | final-12 sign-off, bench at the head |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | final-12 sign-off, bench at the head |
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 374 in a picture exactly 32 wide (the worst of 2,450 pairs tried there); 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements); 256 only where both arrays fit in a reference file | `make pairs` (`runs/pairs-1.rst`) and the bench workload, head RTL |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds | `make pairs` and the bench workload, head RTL |
 | Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
 | No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
-| Cells | about 48,000 (planned 96,000) | 131,735 synthesized, 143,298 placed at the end without taps and fill | final-11, `make cells` |
-| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | final-11, floorplan check |
-| Scan | 16 balanced chains | 16 chains of 1,100 and 1,101 flops; the shift simulation flushes every chain of the final netlist | final-11, scan check |
-| Clock gating | throughout | 94.5% of 17,613 flops behind a gate | final-11, clock report |
-| Port-register skew | sign-off's limit 47.05 ps | **fails**: 51.8 ps at SS (63 of 961 over); 36.8 ps at TT, 28.5 ps at FF (final-10: 46.8 ps at SS) | final-11 |
-| Clock slew at TT | at most 60 ps | **fails**: 89.3 ps, 21 of 17,613 register clock pins over (final-10: 56.0 ps) | final-11 |
-| Slew and capacitance | Liberty and SDC limits | **fails**: 2 pins over at SS and 38 at FF (worst 335.8 ps), `scan_in[1]` unbuffered; capacitance passes (final-10 passed after its fix ECO) | final-11 |
-| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-11, floorplan check |
-| Detailed route | no marker | the router ends with no marker; sign-off's routing check finds one M4 corner spacing, 0 opens, 0 shorts | grt-10, final-11 |
-| DRC | no class beyond a stock block's | passes | final-11 |
-| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-11 |
-| SLVT share | at most 28% of cells | 15.7% (22,501 of 143,298) | final-11, cell count |
+| Cells | about 48,000 (planned 96,000) | 131,735 synthesized, 143,334 placed at the end without taps and fill | final-12, `make cells` |
+| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | final-12, floorplan check |
+| Scan | 16 balanced chains | 16 chains of 1,100 and 1,101 flops; the shift simulation flushes every chain of the final netlist | final-12, scan check |
+| Clock gating | throughout | 94.5% of 17,613 flops behind a gate | final-12, clock report |
+| Port-register skew | sign-off's limit 47.05 ps | 44.0 ps at SS, 30.8 ps at TT, 25.5 ps at FF (final-11 before the clock edits: 51.8 ps at SS) | final-12 |
+| Clock slew at TT | at most 60 ps | 59.5 ps at `u_predictor/fill_tu[17]` (final-11: 89.3 ps; final-12's first sign-off 60.655 ps before the clock swap) | final-12 |
+| Slew and capacitance | Liberty and SDC limits | no pin over (worst slew 307.6 ps at SS against 320), every switching port buffered; capacitance passes | final-12 |
+| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-12, floorplan check |
+| Detailed route | no marker | the fix ECO's router ends with no marker; sign-off's routing check finds none, 0 opens, 0 shorts | final-12 |
+| DRC | no class beyond a stock block's | passes | final-12 |
+| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-12 |
+| SLVT share | at most 28% of cells | 15.7% (22,508 of 143,334) | final-12, cell count |
 | No control output unknown after reset | four-state simulation | pass on the RTL at the head | xcheck |
-| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.054% on VDD, 1.111% on VSS | final-11 |
-| Power | on the workload | 85.01 mW at TT in func | final-11 |
+| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.054% on VDD, 1.112% on VSS | final-12 |
+| Power | on the workload | 85.02 mW at TT in func | final-12 |
 
 ## What is open
 
-* The head RTL's layout (final-11) fails sign-off on clocks (port-register
-  skew 51.8 ps at SS against 47.05, clock slew 89.3 ps at TT on 21 register
-  clock pins), electrical (slew on 2 pins at SS and 38 at FF, `scan_in[1]`
-  unbuffered) and routing (one M4 corner spacing). The fix ECO, which
-  splits such slew loads and buffers a bare input, was not run; the clock
-  failures need tree-stage work. The hand-off views, with the func and
-  shift constraints as sign-off reads them, were written from final-11
-  (`make handoff`, 366 s) and carry these misses.
-* No clean `make signoff` with `ECO=fix` the default has run. grt-10 and
-  final-11 came from an empty build stage by stage with `ECO=swap`: 1 h 53
-  min to global routing at 10 threads, 2 h 6 min of detailed routing, 14
-  min of swap ECO and final stage, and about 40 min of sign-off in two
-  parts. The fix ECO adds about 3.5 h (its route redoes a fifth of the
-  nets), so a clean run with the default takes about 8.5 h, longer than a
-  session.
+* Sign-off: the specification's throughput goals (below) are open, so the
+  verdict is OPEN, not PASS. Every other check passes on final-12.
+* No clean `make signoff` from an empty build has run with the head's
+  flow. grt-10 and final-12 came from an empty build stage by stage: 1 h 53
+  min to global routing at 10 threads, 2 h 6 min of detailed routing at
+  14, 2 h 6 min of fix ECO (1 h 54 min of it routing), 3 min of clock swap,
+  13 min of fill, final report and GDS, and 30 min of sign-off with `-j 14`.
+  The clock swap, fill and final stage of final-12 ran outside `make` (the
+  same scripts, then the stage stamps written from their inputs), because
+  the swap step was added after the ECO's route; a clean run takes about
+  7 h here, most of a session.
 * Throughput, size and dependent latency. In the pair sweep two
   independent 32x32 TUs take up to 326 cycles, and 374 in a picture exactly
   32 wide, where a top-of-row TU waits for the whole write-back of the TU
@@ -117,9 +105,14 @@ figures are from the RTL and bench at the head.
   that no stall touched.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* Margins are thin: on final-11 setup +12.0 ps and hold +1.6 ps at SS. The
-  scan restitch still makes hops from early-clocked port registers to
-  gated flops, which the fix ECO mends with delay cells where needed.
+* Margins are thin: on final-12 setup +10.6 ps at SS, hold +7.1 ps at FF,
+  port-register skew 44.0 ps against 47.05 and clock slew 59.5 ps against
+  60 at TT. The scan restitch still makes hops from early-clocked port
+  registers to gated flops, which the fix ECO mends with delay cells where
+  needed.
+* The leaf that clocks `u_res_buf[1]`'s capture gate gives the gate's clock
+  pin 103.9 ps of slew at SS (ECO session); sign-off's clock-slew item
+  counts register clock pins only, so nothing fails there.
 * SRAM clock pins see slow edges where `flow/sram_clock.tcl` picks a tap
   far from the macro and one `BUFx8` drives the whole wire. On grt-10's
   database with placement parasitics the clock pins of `u_line_buf[0]` and
@@ -153,7 +146,7 @@ swap together (final-5).
 | `signoff run signoff/gandera_ipr.toml --only lock,design,bench` | the testbench against the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and the same check on a bad input |
-| `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; detailed routing, every round, its database kept; a continuation on that database (only with `DRT_CONTINUE=1`); the repair on the routed database (by default `ECO=fix`: SLVT swaps, then delay cells at the hold endpoints within 10 ps, split loads on the nets whose slew comes within 3% of the limit and a buffer for a bare input port, and the changed nets and those that reach a pin across a router worker's edge routed again, `runs/final-10.rst`; `ECO=swap` the swaps alone; the full repair with `ECO=1`); fill, final report and GDS |
+| `make cts`, `make grt`, `make drt1`, `make route`, `make eco`, `make final` | clock tree and its repair; global routing and its repair; detailed routing, every round, its database kept; a continuation on that database (only with `DRT_CONTINUE=1`); the repair on the routed database (by default `ECO=fix`: SLVT swaps, then delay cells at the hold endpoints within 10 ps, split loads on the nets whose slew comes within 3% of the limit and a buffer for a bare input port, clock edits (a leaf buffer far from its sinks moved to them, buffers in front of a clock gate's leaves whose port registers come early), and the changed nets and those that reach a pin across a router worker's edge routed again, then SLVT drivers for register clock pins still slow at SS, `runs/final-12.rst`; `ECO=swap` the swaps alone; the full repair with `ECO=1`); fill, final report and GDS |
 | `make clocks`, `make clocks-bad` | clock gating share and insertion delay at the port registers after the tree, and the same report held to limits it must fail |
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
 | `make hazard-equiv` | proof that bit 9 of the hazard check's span ends changes nothing, with a stuck-at-1 control that must fail |
@@ -167,9 +160,10 @@ final-8 (14 threads), and 6, 3, 30, 31 and 37 minutes on grt-10 (10
 threads). On final-8 detailed routing took 187 minutes, the swap ECO and
 fill 4, the final report and GDS 16, the sign-off run 58 with `-j 12`, and
 our own checks and the hand-off views about 12; the fix ECO that is now
-the default took 214 minutes on final-10. `make signoff` runs the sign-off
+the default took 126 minutes and its clock swap 3 on final-12 (14 threads),
+and its sign-off run 30 with `-j 14`. `make signoff` runs the sign-off
 command with `--record`, whose `record` check compares the run's figures
-with `runs/signoff.csv`, the main figures of the last full run (final-10).
+with `runs/signoff.csv`, the main figures of the last full run (final-12).
 
 `build/` is a link to a folder under `/var/cache`, so a clean checkout starts
 empty and every result is rebuilt from committed files. Stages run again when
