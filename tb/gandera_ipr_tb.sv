@@ -183,8 +183,10 @@ module automatic gandera_ipr_tb;
   longint reset_edge = 0;       // cycle of the edge that first sampled rst_n low
   int resets_applied = -1;      // the power-on reset is 0
 
-  // Failures name the case under way, and each case prints its own first 30
+  // Failures name the case under way, and each case prints its own first 30. Beats that left
+  // before a reset are judged under the case that the reset ends.
   string case_label = "";
+  string label_before_reset = "";
 
   // Every run holds the tile to the full reset timing, from E+2 to H+2
   bit strict_reset = 1;
@@ -192,8 +194,9 @@ module automatic gandera_ipr_tb;
   // Beat gaps are judged only within a TU that rec_ready never held up
   bit gap_check = 0;
 
-  // First TU of each picture of the reset run's links-apart cases
+  // First TU of each picture of the reset run's links-apart cases, and each segment's first picture
   int apart_picture_first [$];
+  int apart_segments [$];
 
   // Restart picture after each reset, and the next picture that each link offers when it acts
   int first_restart [int];
@@ -391,7 +394,12 @@ module automatic gandera_ipr_tb;
   endfunction
 
   function int apart_segment_start(int record);
-    return (record >= apart_picture_first[32]) ? apart_picture_first[32] : apart_picture_first[0];
+    int first;
+    first = apart_picture_first[0];
+    foreach (apart_segments[s])
+      if (record >= apart_picture_first[apart_segments[s]])
+        first = apart_picture_first[apart_segments[s]];
+    return first;
   endfunction
 
   // With rec_ready high all through the TU and all its residuals in before its first beat left,
@@ -563,6 +571,9 @@ module automatic gandera_ipr_tb;
   // cut short is computed with its intended residuals, since some of its beats may have left.
   function void reset_acts();
     if (acted) begin
+      string label;
+      label = case_label;
+      case_label = label_before_reset;
       if (kept_commands.size() > 0 && kept_residuals.size() > 0) begin
         residual_beat_t beats [$];
         residual_beat_t last;
@@ -586,6 +597,7 @@ module automatic gandera_ipr_tb;
       match_beats();
       if (received.size() > 0)
         fail($sformatf("%0d rec beats before the reset at cycle %0d that no TU explains", received.size(), cycle));
+      case_label = label;
       counts_at_reset.push_back(restart_counts());
       next_command_picture.push_back(next_picture_on_commands());
       next_residual_picture.push_back(next_picture_on_residuals());
@@ -1005,6 +1017,7 @@ module automatic gandera_ipr_tb;
         @(posedge clk);
       wait_cycles(20);
       res_late_tu = -1;
+      label_before_reset = case_label;
       case_label = {"worst pair ", worst_name[worst_first[p]]};
       printed = 0;
       number = resets_seen + 1;
@@ -1109,6 +1122,7 @@ module automatic gandera_ipr_tb;
   int short_picture_first [$];
   string reset_names [$];
   int reset_wanted [$];         // index into restart_counts_t, -1 for none
+  bit reset_followed [$];       // another reset comes before this one's restart
   int configuration_packet = -1;
   int configuration_reset = -1;
 
@@ -1157,10 +1171,23 @@ module automatic gandera_ipr_tb;
     end
 
     // Links far apart, in pictures of one 8x8 TU numbered from 0
+    apart_segments.push_back(0);
+    apart_segments.push_back(32);
     for (int p = 0; p < 64; p++) begin
       ipr_tu t;
       t = stream.single_tu_picture(make_cfg(8, 0, 0, 0));
       apart_picture_first.push_back(t.number);
+    end
+
+    // Resets before the comparison, three segments of the same pictures, each numbered from 0
+    for (int segment = 0; segment < 3; segment++) begin
+      apart_segments.push_back(apart_picture_first.size());
+      stream.set_picture_id(0);
+      for (int p = 0; p < 32; p++) begin
+        ipr_tu t;
+        t = stream.single_tu_picture(make_cfg(8, 0, 0, 0));
+        apart_picture_first.push_back(t.number);
+      end
     end
   endfunction
 
@@ -1179,9 +1206,11 @@ module automatic gandera_ipr_tb;
     return $size(reset_picture_first);
   endfunction
 
-  function void request_reset(string name, int wanted, int length);
+  function void request_reset(string name, int wanted, int length, bit followed = 0);
     reset_names.push_back(name);
     reset_wanted.push_back(wanted);
+    reset_followed.push_back(followed);
+    label_before_reset = case_label;
     case_label = $sformatf("reset %0d (%s)", reset_names.size(), name);
     printed = 0;
     $display("%s at cycle %0d: %0d cycles low, commands at packet %0d, residuals at TU %0d beat %0d", case_label, cycle,
@@ -1340,13 +1369,15 @@ module automatic gandera_ipr_tb;
     // Residual link 8 or more pictures ahead, and the mirror case
     links_apart(0, 4, 14, "residuals far ahead", 1);
     links_apart(32, 14, 4, "commands far ahead", 2);
+
+    // Resets before the comparison with one link silent
+    resets_before_compare(64, 1, 2, "residuals silent", 2);
+    resets_before_compare(96, 1, 3, "residuals silent", 2);
+    resets_before_compare(128, 0, 3, "commands silent", 1);
   endtask
 
-  // After a reset with both links at picture first of the segment, the command link runs to the
-  // start of picture first + commands and the residual link to the start of first + residuals, or
-  // as far as the tile takes them. Then rst_n is low for 2 cycles and both links are offered again
-  // from the third cycle after it.
-  task automatic links_apart(int first, int commands, int residuals, string name, int wanted);
+  // Both links wait at the start of the segment and are restarted there by a 2-cycle reset
+  task automatic start_segment(int first, string name);
     int guard;
     int number;
     int start_packet;
@@ -1381,6 +1412,17 @@ module automatic gandera_ipr_tb;
     end else begin
       wait_cycles(4);
     end
+  endtask
+
+  // After a reset with both links at picture first of the segment, the command link runs to the
+  // start of picture first + commands and the residual link to the start of first + residuals, or
+  // as far as the tile takes them. Then rst_n is low for 2 cycles and both links are offered again
+  // from the third cycle after it.
+  task automatic links_apart(int first, int commands, int residuals, string name, int wanted);
+    int guard;
+    int number;
+    start_segment(first, name);
+    number = reset_names.size();
     cmd_hold_at = packet_of_tu(apart_picture_first[first + commands]) - 1;
     res_hold_at = apart_picture_first[first + residuals];
     wait_reset_acted(number);
@@ -1406,8 +1448,60 @@ module automatic gandera_ipr_tb;
     wait_reset_acted(number + 1);
   endtask
 
+  // Resets before the comparison
+  // From a restart at the start of the segment, one link runs on while the other stops: the residual
+  // link after picture 8 or the command link after picture 3. The running link goes as far ahead as
+  // the lead limit allows. The tile is then reset two or three times, about 300 cycles apart, with
+  // only the running link offered, and about 300 cycles after the last reset the stopped link is
+  // offered again. No reset but the last has a restart of its own.
+  task automatic resets_before_compare(int first, bit commands_run, int resets, string name, int wanted);
+    int guard;
+    int number;
+    int end_packet;
+    int end_tu;
+    end_packet = -1;
+    end_tu = -1;
+    if (first + 32 < apart_picture_first.size()) begin
+      end_tu = apart_picture_first[first + 32];
+      end_packet = packet_of_tu(end_tu) - 1;
+    end
+
+    start_segment(first, name);
+    number = reset_names.size();
+    if (commands_run) begin
+      cmd_hold_at = end_packet;
+      res_hold_at = apart_picture_first[first + 9];
+    end else begin
+      cmd_hold_at = packet_of_tu(apart_picture_first[first + 4]) - 1;
+      res_hold_at = end_tu;
+    end
+    wait_reset_acted(number);
+    wait_cycles(8);
+    last_cmd_transfer = cycle;
+    last_res_transfer = cycle;
+
+    // Until both links have stopped and the paired pictures have left
+    guard = 0;
+    while (!(cycle - last_cmd_transfer > 100 && cycle - last_res_transfer > 100 && expected.size() == 0) &&
+           guard < 3000) begin
+      @(posedge clk);
+      guard++;
+    end
+
+    for (int k = 1; k <= resets; k++) begin
+      request_reset($sformatf("%s, reset %0d of %0d", name, k, resets), (k == resets) ? wanted : -1, 2, k < resets);
+      wait_cycles(300);
+    end
+    if (commands_run)
+      res_hold_at = end_tu;
+    else
+      cmd_hold_at = end_packet;
+    wait_reset_acted(number + resets);
+  endtask
+
   // Every reset must lead to a restart on the later of the two links' next pictures, and each
-  // scenario to the case it is built for
+  // scenario to the case it is built for. A reset that the case follows with another before any
+  // restart has none of its own.
   function void check_reset_cases();
     string kinds [4] = '{"restart with equal numbers", "restart with residuals ahead", "restart with residuals behind",
                          "picture start without configuration"};
@@ -1428,8 +1522,12 @@ module automatic gandera_ipr_tb;
         seen[kind] = marks[k][kind] - marks[k - 1][kind];
       $display("after reset %0d (%s): restarts %0d equal, %0d residuals ahead, %0d residuals behind, %0d picture starts without configuration",
                k, name, seen[0], seen[1], seen[2], seen[3]);
-      if (seen[0] + seen[1] + seen[2] == 0)
+      if (reset_followed[k - 1] && seen[0] + seen[1] + seen[2] != 0)
+        fail($sformatf("reset %0d (%s): a restart before the next reset, which the case is built to avoid", k, name));
+      else if (!reset_followed[k - 1] && seen[0] + seen[1] + seen[2] == 0)
         fail($sformatf("reset %0d (%s): no restart before the next reset or the end", k, name));
+      else if (!reset_followed[k - 1] && !first_restart.exists(k))
+        fail($sformatf("reset %0d (%s): the links never started on the same picture", k, name));
       if (reset_wanted[k - 1] >= 0 && seen[reset_wanted[k - 1]] == 0)
         fail($sformatf("reset %0d (%s): no %s", k, name, kinds[reset_wanted[k - 1]]));
       later = (next_command_picture[k - 1] > next_residual_picture[k - 1]) ? next_command_picture[k - 1]
