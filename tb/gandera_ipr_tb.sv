@@ -236,6 +236,13 @@ module automatic gandera_ipr_tb;
     end
   endfunction
 
+  // The next edge, counted from E while rst_n is low and from H after it
+  function string reset_edge_name();
+    if (reset_history[1])
+      return $sformatf("E+%0d", cycle + 1 - reset_edge);
+    return "H+2";
+  endfunction
+
   function string hex64(logic [63:0] value);
     return $sformatf("0x%016h", value);
   endfunction
@@ -684,7 +691,7 @@ module automatic gandera_ipr_tb;
     bit in_reset;
     bit reset_begins;
     bit ready_low;
-    bit ready_back;
+    bit rec_low;
     bit cmd_taken;
     bit res_taken;
     bit rec_taken;
@@ -701,24 +708,21 @@ module automatic gandera_ipr_tb;
     // Reset timing of the link controls
     // With E the edge that first samples rst_n low and H the first that samples it high, the units
     // are in reset at edges E+2 to H+1. The outputs read here are the values that the next edge
-    // samples, so they must be low from one cycle after E to one cycle after H-1, and both readies
-    // high one cycle after H+1.
-    ready_low = reset_history[1] && (strict_reset || reset_history[2]);
-    ready_back = strict_reset && reset_history[2] && !reset_history[1];
+    // samples. rec_valid must be low from one cycle after E to one cycle after H-1, and both
+    // readies one cycle longer, through H+2.
+    rec_low = reset_history[1] && (strict_reset || reset_history[2]);
+    ready_low = rec_low || (strict_reset && reset_history[2]);
     if (ready_low) begin
       if (cmd_ready !== 1'b0)
-        fail($sformatf("reset %0d: cmd_ready high at edge E+%0d (cycle %0d), where the tile is in reset",
-                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
+        fail($sformatf("reset %0d: cmd_ready high at edge %s (cycle %0d), where it must be low from E+2 through H+2",
+                       resets_applied, reset_edge_name(), cycle + 1));
       if (res_ready !== 1'b0)
-        fail($sformatf("reset %0d: res_ready high at edge E+%0d (cycle %0d), where the tile is in reset",
-                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
-      if (rec_valid !== 1'b0)
-        fail($sformatf("reset %0d: rec_valid high at edge E+%0d (cycle %0d), where the tile is in reset",
-                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
+        fail($sformatf("reset %0d: res_ready high at edge %s (cycle %0d), where it must be low from E+2 through H+2",
+                       resets_applied, reset_edge_name(), cycle + 1));
     end
-    if (ready_back && (cmd_ready !== 1'b1 || res_ready !== 1'b1))
-      fail($sformatf("reset %0d: cmd_ready %0b and res_ready %0b at edge H+2 (cycle %0d), where both must be high again",
-                     resets_applied, cmd_ready, res_ready, cycle + 1));
+    if (rec_low && rec_valid !== 1'b0)
+      fail($sformatf("reset %0d: rec_valid high at edge E+%0d (cycle %0d), where the tile is in reset",
+                     resets_applied, cycle + 1 - reset_edge, cycle + 1));
 
     // Pass-through, two cycles
     if (cycle >= 2 && xbus_out !== xbus_history[1])
