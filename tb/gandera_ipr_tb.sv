@@ -223,6 +223,16 @@ module automatic gandera_ipr_tb;
   bit last_rec_start = 0;
   logic [95:0] last_rec_data = '0;
   bit [3:0] reset_history = '0;
+
+  // Each link at the two edges before the last, [0] the nearer, for the checks before a restart
+  bit cmd_seen_valid [2] = '{0, 0};
+  bit cmd_seen_ready [2] = '{0, 0};
+  int cmd_seen_item [2] = '{-1, -1};
+  bit res_seen_valid [2] = '{0, 0};
+  bit res_seen_ready [2] = '{0, 0};
+  int res_seen_item [2] = '{-1, -1};
+  bit cmd_start_taken_before = 0;
+  bit res_start_taken_before = 0;
   logic [287:0] xbus_history [2] = '{default: '0};
 
   function void fail(string message);
@@ -695,6 +705,10 @@ module automatic gandera_ipr_tb;
     bit cmd_taken;
     bit res_taken;
     bit rec_taken;
+    bit cmd_offers_start;
+    bit res_offers_start;
+    bit restart_pending;
+    int res_item;
 
     cycle++;
     reset_history = {reset_history[2:0], !rst_n};
@@ -780,10 +794,46 @@ module automatic gandera_ipr_tb;
       beat.cycle = cycle;
       residual_pending.push_back(beat);
     end
+    cmd_offers_start = last_cmd_valid && cmd_data[63:62] == 2'd0 && cmd_data[22];
+    res_offers_start = last_res_valid && res_picture_start;
+    res_item = res_tu * 256 + res_beat;
+    restart_pending = acted && !in_reset && !(command_state == CMD_RUN && residual_state == RES_RUN);
     if (reset_begins)
       reset_acts();
     else if (cmd_taken || res_taken)
       advance();
+
+    // Transfers before the restart
+    // Until the model has restarted both links, an item is taken only two edges after an edge where
+    // it was offered with ready low, and a picture start only where the other link offers one or had
+    // one taken at the edge before. The edge that completes the restart may already carry the next
+    // item of the link that was restarted one edge earlier, so only picture starts are judged there.
+    if (restart_pending) begin
+      bit restarted;
+      restarted = command_state == CMD_RUN && residual_state == RES_RUN;
+      if (cmd_taken && (cmd_offers_start || !restarted) &&
+          !(cmd_seen_valid[1] && !cmd_seen_ready[1] && cmd_seen_item[1] == cmd_index))
+        fail($sformatf("reset %0d: packet %0d taken at cycle %0d before the restart, but not offered with cmd_ready low at cycle %0d",
+                       resets_applied, cmd_index, cycle, cycle - 2));
+      if (res_taken && (res_offers_start || !restarted) &&
+          !(res_seen_valid[1] && !res_seen_ready[1] && res_seen_item[1] == res_item))
+        fail($sformatf("reset %0d: residual beat %0d of TU %0d taken at cycle %0d before the restart, but not offered with res_ready low at cycle %0d",
+                       resets_applied, res_beat, res_tu, cycle, cycle - 2));
+      if (cmd_taken && cmd_offers_start && !res_offers_start && !res_start_taken_before)
+        fail($sformatf("reset %0d: picture start of packet %0d taken at cycle %0d before the restart, with no picture start offered on the residual link or taken there at cycle %0d",
+                       resets_applied, cmd_index, cycle, cycle - 1));
+      if (res_taken && res_offers_start && !cmd_offers_start && !cmd_start_taken_before)
+        fail($sformatf("reset %0d: picture start of TU %0d taken at cycle %0d before the restart, with no picture start offered on the command link or taken there at cycle %0d",
+                       resets_applied, res_tu, cycle, cycle - 1));
+    end
+    cmd_seen_valid = '{last_cmd_valid, cmd_seen_valid[0]};
+    cmd_seen_ready = '{last_cmd_ready, cmd_seen_ready[0]};
+    cmd_seen_item = '{cmd_index, cmd_seen_item[0]};
+    res_seen_valid = '{last_res_valid, res_seen_valid[0]};
+    res_seen_ready = '{last_res_ready, res_seen_ready[0]};
+    res_seen_item = '{res_item, res_seen_item[0]};
+    cmd_start_taken_before = cmd_taken && cmd_offers_start;
+    res_start_taken_before = res_taken && res_offers_start;
 
     // Command driver
     if (cmd_taken) begin
