@@ -183,8 +183,10 @@ module automatic gandera_ipr_tb;
   longint reset_edge = 0;       // cycle of the edge that first sampled rst_n low
   int resets_applied = -1;      // the power-on reset is 0
 
-  // Failures name the case under way, and each case prints its own first 30
+  // Failures name the case under way, and each case prints its own first 30. Beats that left
+  // before a reset are judged under the case that the reset ends.
   string case_label = "";
+  string label_before_reset = "";
 
   // Every run holds the tile to the full reset timing, from E+2 to H+2
   bit strict_reset = 1;
@@ -192,8 +194,9 @@ module automatic gandera_ipr_tb;
   // Beat gaps are judged only within a TU that rec_ready never held up
   bit gap_check = 0;
 
-  // First TU of each picture of the reset run's links-apart cases
+  // First TU of each picture of the reset run's links-apart cases, and each segment's first picture
   int apart_picture_first [$];
+  int apart_segments [$];
 
   // Restart picture after each reset, and the next picture that each link offers when it acts
   int first_restart [int];
@@ -220,6 +223,16 @@ module automatic gandera_ipr_tb;
   bit last_rec_start = 0;
   logic [95:0] last_rec_data = '0;
   bit [3:0] reset_history = '0;
+
+  // Each link at the two edges before the last, [0] the nearer, for the checks before a restart
+  bit cmd_seen_valid [2] = '{0, 0};
+  bit cmd_seen_ready [2] = '{0, 0};
+  int cmd_seen_item [2] = '{-1, -1};
+  bit res_seen_valid [2] = '{0, 0};
+  bit res_seen_ready [2] = '{0, 0};
+  int res_seen_item [2] = '{-1, -1};
+  bit cmd_start_taken_before = 0;
+  bit res_start_taken_before = 0;
   logic [287:0] xbus_history [2] = '{default: '0};
 
   function void fail(string message);
@@ -231,6 +244,13 @@ module automatic gandera_ipr_tb;
         $display("BENCH FAIL %s", message);
       printed++;
     end
+  endfunction
+
+  // The next edge, counted from E while rst_n is low and from H after it
+  function string reset_edge_name();
+    if (reset_history[1])
+      return $sformatf("E+%0d", cycle + 1 - reset_edge);
+    return "H+2";
   endfunction
 
   function string hex64(logic [63:0] value);
@@ -391,7 +411,12 @@ module automatic gandera_ipr_tb;
   endfunction
 
   function int apart_segment_start(int record);
-    return (record >= apart_picture_first[32]) ? apart_picture_first[32] : apart_picture_first[0];
+    int first;
+    first = apart_picture_first[0];
+    foreach (apart_segments[s])
+      if (record >= apart_picture_first[apart_segments[s]])
+        first = apart_picture_first[apart_segments[s]];
+    return first;
   endfunction
 
   // With rec_ready high all through the TU and all its residuals in before its first beat left,
@@ -563,6 +588,9 @@ module automatic gandera_ipr_tb;
   // cut short is computed with its intended residuals, since some of its beats may have left.
   function void reset_acts();
     if (acted) begin
+      string label;
+      label = case_label;
+      case_label = label_before_reset;
       if (kept_commands.size() > 0 && kept_residuals.size() > 0) begin
         residual_beat_t beats [$];
         residual_beat_t last;
@@ -586,6 +614,7 @@ module automatic gandera_ipr_tb;
       match_beats();
       if (received.size() > 0)
         fail($sformatf("%0d rec beats before the reset at cycle %0d that no TU explains", received.size(), cycle));
+      case_label = label;
       counts_at_reset.push_back(restart_counts());
       next_command_picture.push_back(next_picture_on_commands());
       next_residual_picture.push_back(next_picture_on_residuals());
@@ -672,10 +701,14 @@ module automatic gandera_ipr_tb;
     bit in_reset;
     bit reset_begins;
     bit ready_low;
-    bit ready_back;
+    bit rec_low;
     bit cmd_taken;
     bit res_taken;
     bit rec_taken;
+    bit cmd_offers_start;
+    bit res_offers_start;
+    bit restart_pending;
+    int res_item;
 
     cycle++;
     reset_history = {reset_history[2:0], !rst_n};
@@ -689,24 +722,21 @@ module automatic gandera_ipr_tb;
     // Reset timing of the link controls
     // With E the edge that first samples rst_n low and H the first that samples it high, the units
     // are in reset at edges E+2 to H+1. The outputs read here are the values that the next edge
-    // samples, so they must be low from one cycle after E to one cycle after H-1, and both readies
-    // high one cycle after H+1.
-    ready_low = reset_history[1] && (strict_reset || reset_history[2]);
-    ready_back = strict_reset && reset_history[2] && !reset_history[1];
+    // samples. rec_valid must be low from one cycle after E to one cycle after H-1, and both
+    // readies one cycle longer, through H+2.
+    rec_low = reset_history[1] && (strict_reset || reset_history[2]);
+    ready_low = rec_low || (strict_reset && reset_history[2]);
     if (ready_low) begin
       if (cmd_ready !== 1'b0)
-        fail($sformatf("reset %0d: cmd_ready high at edge E+%0d (cycle %0d), where the tile is in reset",
-                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
+        fail($sformatf("reset %0d: cmd_ready high at edge %s (cycle %0d), where it must be low from E+2 through H+2",
+                       resets_applied, reset_edge_name(), cycle + 1));
       if (res_ready !== 1'b0)
-        fail($sformatf("reset %0d: res_ready high at edge E+%0d (cycle %0d), where the tile is in reset",
-                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
-      if (rec_valid !== 1'b0)
-        fail($sformatf("reset %0d: rec_valid high at edge E+%0d (cycle %0d), where the tile is in reset",
-                       resets_applied, cycle + 1 - reset_edge, cycle + 1));
+        fail($sformatf("reset %0d: res_ready high at edge %s (cycle %0d), where it must be low from E+2 through H+2",
+                       resets_applied, reset_edge_name(), cycle + 1));
     end
-    if (ready_back && (cmd_ready !== 1'b1 || res_ready !== 1'b1))
-      fail($sformatf("reset %0d: cmd_ready %0b and res_ready %0b at edge H+2 (cycle %0d), where both must be high again",
-                     resets_applied, cmd_ready, res_ready, cycle + 1));
+    if (rec_low && rec_valid !== 1'b0)
+      fail($sformatf("reset %0d: rec_valid high at edge E+%0d (cycle %0d), where the tile is in reset",
+                     resets_applied, cycle + 1 - reset_edge, cycle + 1));
 
     // Pass-through, two cycles
     if (cycle >= 2 && xbus_out !== xbus_history[1])
@@ -764,10 +794,46 @@ module automatic gandera_ipr_tb;
       beat.cycle = cycle;
       residual_pending.push_back(beat);
     end
+    cmd_offers_start = last_cmd_valid && cmd_data[63:62] == 2'd0 && cmd_data[22];
+    res_offers_start = last_res_valid && res_picture_start;
+    res_item = res_tu * 256 + res_beat;
+    restart_pending = acted && !in_reset && !(command_state == CMD_RUN && residual_state == RES_RUN);
     if (reset_begins)
       reset_acts();
     else if (cmd_taken || res_taken)
       advance();
+
+    // Transfers before the restart
+    // Until the model has restarted both links, an item is taken only two edges after an edge where
+    // it was offered with ready low, and a picture start only where the other link offers one or had
+    // one taken at the edge before. The edge that completes the restart may already carry the next
+    // item of the link that was restarted one edge earlier, so only picture starts are judged there.
+    if (restart_pending) begin
+      bit restarted;
+      restarted = command_state == CMD_RUN && residual_state == RES_RUN;
+      if (cmd_taken && (cmd_offers_start || !restarted) &&
+          !(cmd_seen_valid[1] && !cmd_seen_ready[1] && cmd_seen_item[1] == cmd_index))
+        fail($sformatf("reset %0d: packet %0d taken at cycle %0d before the restart, but not offered with cmd_ready low at cycle %0d",
+                       resets_applied, cmd_index, cycle, cycle - 2));
+      if (res_taken && (res_offers_start || !restarted) &&
+          !(res_seen_valid[1] && !res_seen_ready[1] && res_seen_item[1] == res_item))
+        fail($sformatf("reset %0d: residual beat %0d of TU %0d taken at cycle %0d before the restart, but not offered with res_ready low at cycle %0d",
+                       resets_applied, res_beat, res_tu, cycle, cycle - 2));
+      if (cmd_taken && cmd_offers_start && !res_offers_start && !res_start_taken_before)
+        fail($sformatf("reset %0d: picture start of packet %0d taken at cycle %0d before the restart, with no picture start offered on the residual link or taken there at cycle %0d",
+                       resets_applied, cmd_index, cycle, cycle - 1));
+      if (res_taken && res_offers_start && !cmd_offers_start && !cmd_start_taken_before)
+        fail($sformatf("reset %0d: picture start of TU %0d taken at cycle %0d before the restart, with no picture start offered on the command link or taken there at cycle %0d",
+                       resets_applied, res_tu, cycle, cycle - 1));
+    end
+    cmd_seen_valid = '{last_cmd_valid, cmd_seen_valid[0]};
+    cmd_seen_ready = '{last_cmd_ready, cmd_seen_ready[0]};
+    cmd_seen_item = '{cmd_index, cmd_seen_item[0]};
+    res_seen_valid = '{last_res_valid, res_seen_valid[0]};
+    res_seen_ready = '{last_res_ready, res_seen_ready[0]};
+    res_seen_item = '{res_item, res_seen_item[0]};
+    cmd_start_taken_before = cmd_taken && cmd_offers_start;
+    res_start_taken_before = res_taken && res_offers_start;
 
     // Command driver
     if (cmd_taken) begin
@@ -1005,6 +1071,7 @@ module automatic gandera_ipr_tb;
         @(posedge clk);
       wait_cycles(20);
       res_late_tu = -1;
+      label_before_reset = case_label;
       case_label = {"worst pair ", worst_name[worst_first[p]]};
       printed = 0;
       number = resets_seen + 1;
@@ -1109,6 +1176,7 @@ module automatic gandera_ipr_tb;
   int short_picture_first [$];
   string reset_names [$];
   int reset_wanted [$];         // index into restart_counts_t, -1 for none
+  bit reset_followed [$];       // another reset comes before this one's restart
   int configuration_packet = -1;
   int configuration_reset = -1;
 
@@ -1157,10 +1225,23 @@ module automatic gandera_ipr_tb;
     end
 
     // Links far apart, in pictures of one 8x8 TU numbered from 0
+    apart_segments.push_back(0);
+    apart_segments.push_back(32);
     for (int p = 0; p < 64; p++) begin
       ipr_tu t;
       t = stream.single_tu_picture(make_cfg(8, 0, 0, 0));
       apart_picture_first.push_back(t.number);
+    end
+
+    // Resets before the comparison, three segments of the same pictures, each numbered from 0
+    for (int segment = 0; segment < 3; segment++) begin
+      apart_segments.push_back(apart_picture_first.size());
+      stream.set_picture_id(0);
+      for (int p = 0; p < 32; p++) begin
+        ipr_tu t;
+        t = stream.single_tu_picture(make_cfg(8, 0, 0, 0));
+        apart_picture_first.push_back(t.number);
+      end
     end
   endfunction
 
@@ -1179,9 +1260,11 @@ module automatic gandera_ipr_tb;
     return $size(reset_picture_first);
   endfunction
 
-  function void request_reset(string name, int wanted, int length);
+  function void request_reset(string name, int wanted, int length, bit followed = 0);
     reset_names.push_back(name);
     reset_wanted.push_back(wanted);
+    reset_followed.push_back(followed);
+    label_before_reset = case_label;
     case_label = $sformatf("reset %0d (%s)", reset_names.size(), name);
     printed = 0;
     $display("%s at cycle %0d: %0d cycles low, commands at packet %0d, residuals at TU %0d beat %0d", case_label, cycle,
@@ -1340,13 +1423,15 @@ module automatic gandera_ipr_tb;
     // Residual link 8 or more pictures ahead, and the mirror case
     links_apart(0, 4, 14, "residuals far ahead", 1);
     links_apart(32, 14, 4, "commands far ahead", 2);
+
+    // Resets before the comparison with one link silent
+    resets_before_compare(64, 1, 2, "residuals silent", 2);
+    resets_before_compare(96, 1, 3, "residuals silent", 2);
+    resets_before_compare(128, 0, 3, "commands silent", 1);
   endtask
 
-  // After a reset with both links at picture first of the segment, the command link runs to the
-  // start of picture first + commands and the residual link to the start of first + residuals, or
-  // as far as the tile takes them. Then rst_n is low for 2 cycles and both links are offered again
-  // from the third cycle after it.
-  task automatic links_apart(int first, int commands, int residuals, string name, int wanted);
+  // Both links wait at the start of the segment and are restarted there by a 2-cycle reset
+  task automatic start_segment(int first, string name);
     int guard;
     int number;
     int start_packet;
@@ -1381,6 +1466,17 @@ module automatic gandera_ipr_tb;
     end else begin
       wait_cycles(4);
     end
+  endtask
+
+  // After a reset with both links at picture first of the segment, the command link runs to the
+  // start of picture first + commands and the residual link to the start of first + residuals, or
+  // as far as the tile takes them. Then rst_n is low for 2 cycles and both links are offered again
+  // from the third cycle after it.
+  task automatic links_apart(int first, int commands, int residuals, string name, int wanted);
+    int guard;
+    int number;
+    start_segment(first, name);
+    number = reset_names.size();
     cmd_hold_at = packet_of_tu(apart_picture_first[first + commands]) - 1;
     res_hold_at = apart_picture_first[first + residuals];
     wait_reset_acted(number);
@@ -1406,8 +1502,60 @@ module automatic gandera_ipr_tb;
     wait_reset_acted(number + 1);
   endtask
 
+  // Resets before the comparison
+  // From a restart at the start of the segment, one link runs on while the other stops: the residual
+  // link after picture 8 or the command link after picture 3. The running link goes as far ahead as
+  // the lead limit allows. The tile is then reset two or three times, about 300 cycles apart, with
+  // only the running link offered, and about 300 cycles after the last reset the stopped link is
+  // offered again. No reset but the last has a restart of its own.
+  task automatic resets_before_compare(int first, bit commands_run, int resets, string name, int wanted);
+    int guard;
+    int number;
+    int end_packet;
+    int end_tu;
+    end_packet = -1;
+    end_tu = -1;
+    if (first + 32 < apart_picture_first.size()) begin
+      end_tu = apart_picture_first[first + 32];
+      end_packet = packet_of_tu(end_tu) - 1;
+    end
+
+    start_segment(first, name);
+    number = reset_names.size();
+    if (commands_run) begin
+      cmd_hold_at = end_packet;
+      res_hold_at = apart_picture_first[first + 9];
+    end else begin
+      cmd_hold_at = packet_of_tu(apart_picture_first[first + 4]) - 1;
+      res_hold_at = end_tu;
+    end
+    wait_reset_acted(number);
+    wait_cycles(8);
+    last_cmd_transfer = cycle;
+    last_res_transfer = cycle;
+
+    // Until both links have stopped and the paired pictures have left
+    guard = 0;
+    while (!(cycle - last_cmd_transfer > 100 && cycle - last_res_transfer > 100 && expected.size() == 0) &&
+           guard < 3000) begin
+      @(posedge clk);
+      guard++;
+    end
+
+    for (int k = 1; k <= resets; k++) begin
+      request_reset($sformatf("%s, reset %0d of %0d", name, k, resets), (k == resets) ? wanted : -1, 2, k < resets);
+      wait_cycles(300);
+    end
+    if (commands_run)
+      res_hold_at = end_tu;
+    else
+      cmd_hold_at = end_packet;
+    wait_reset_acted(number + resets);
+  endtask
+
   // Every reset must lead to a restart on the later of the two links' next pictures, and each
-  // scenario to the case it is built for
+  // scenario to the case it is built for. A reset that the case follows with another before any
+  // restart has none of its own.
   function void check_reset_cases();
     string kinds [4] = '{"restart with equal numbers", "restart with residuals ahead", "restart with residuals behind",
                          "picture start without configuration"};
@@ -1428,8 +1576,12 @@ module automatic gandera_ipr_tb;
         seen[kind] = marks[k][kind] - marks[k - 1][kind];
       $display("after reset %0d (%s): restarts %0d equal, %0d residuals ahead, %0d residuals behind, %0d picture starts without configuration",
                k, name, seen[0], seen[1], seen[2], seen[3]);
-      if (seen[0] + seen[1] + seen[2] == 0)
+      if (reset_followed[k - 1] && seen[0] + seen[1] + seen[2] != 0)
+        fail($sformatf("reset %0d (%s): a restart before the next reset, which the case is built to avoid", k, name));
+      else if (!reset_followed[k - 1] && seen[0] + seen[1] + seen[2] == 0)
         fail($sformatf("reset %0d (%s): no restart before the next reset or the end", k, name));
+      else if (!reset_followed[k - 1] && !first_restart.exists(k))
+        fail($sformatf("reset %0d (%s): the links never started on the same picture", k, name));
       if (reset_wanted[k - 1] >= 0 && seen[reset_wanted[k - 1]] == 0)
         fail($sformatf("reset %0d (%s): no %s", k, name, kinds[reset_wanted[k - 1]]));
       later = (next_command_picture[k - 1] > next_residual_picture[k - 1]) ? next_command_picture[k - 1]
