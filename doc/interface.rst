@@ -40,11 +40,11 @@ Port                    Dir   Width Edge  Description
 ``scan_out``            out   16    south scan chain outputs
 ======================= ===== ===== ===== ==========================================
 
-Outside reset, ``cmd_ready`` is low only while the command queue is full or
-the command link is 6 pictures ahead of the residual link. ``res_ready`` is
-low only while the residual buffers are full, the residual link is 6
-pictures ahead of the command link, or the residual link holds at its
-picture start after a reset. Reset describes the lead limit.
+Once the links have been started after a reset, ``cmd_ready`` is low only
+while the command queue is full or the command link is 6 pictures ahead of
+the residual link, and ``res_ready`` only while the residual buffers are
+full or the residual link is 6 pictures ahead of the command link. Until
+then both readies follow the restart rules under Reset.
 
 Planes and sample layout
 ------------------------
@@ -263,18 +263,19 @@ reset. The link controls behave as follows.
 ===================== =========================================================
 Signal                At a reset
 ===================== =========================================================
-``cmd_ready``,        Low at every edge from E+2 through H+1, so no packet or
-``res_ready``         residual beat is taken while a unit is in reset. High
-                      again at H+2, since the command queue and residual
-                      buffers are empty then. A transfer at E+1 or earlier is
-                      taken and then discarded with everything else in the tile.
+``cmd_ready``,        Low at every edge from E+2 through H+2, so no packet or
+``res_ready``         residual beat is taken while a unit is in reset. A
+                      transfer at E+1 or earlier is taken and then discarded
+                      with everything else in the tile. From H+3 on they
+                      follow the restart rules below.
 ``rec_valid``         Low at every edge from E+2 until the first reconstructed
                       beat after the reset. A beat offered at E+1 or earlier
                       may still be taken there.
 ===================== =========================================================
 
-For example, with ``rst_n`` low for one cycle, H is E+1, the readies are low
-at E+2 only and high again at E+3.
+For example, with ``rst_n`` low for one cycle, H is E+1 and the readies are
+low at E+2 and E+3. A packet offered at E+2 that is not a picture start is
+taken at E+4.
 
 Reset clears the command queue, the residual buffers, the prediction and
 reconstruction pipelines and the configuration. It leaves the line buffer,
@@ -283,47 +284,50 @@ before writing them again. The pass-through stages are not reset.
 
 The tile may be reset alone while its neighbours keep sending, so the next
 picture on each link is the first one whose picture start the tile had not
-taken. After every reset the tile first discards TU commands until it has
-taken a configuration packet and then a TU command with ``picture_start``.
-Configuration packets are taken as they come. It discards residual beats
-until a beat with ``res_picture_start``. Both links then hold at their
-picture starts until the picture numbers agree.
+taken. After a reset the tile takes no picture start on either link until it
+has compared the two picture numbers. It looks at each packet and each beat
+at an edge where that link's ready is low, and takes it two edges later
+unless it is a picture start (a TU command with ``picture_start``, or a beat
+with ``res_picture_start``). Until the links are started it therefore takes
+at most one packet and one beat in every three edges. Configuration packets
+are applied, and TU commands and residual beats without a picture start are
+discarded. A picture start is held on its link with the ready low. Once
+both links hold one, and every packet before the command link's has been
+decoded, the tile compares the numbers.
 
-* When the numbers are equal, both links start on that picture.
+* When the numbers are equal and a configuration packet has been taken since
+  the reset, both links start on that picture.
+* When the numbers are equal and no configuration packet has been taken
+  since the reset, the picture's configuration went before the reset. The
+  tile discards that picture on both links and compares again.
 * When the residual number is ahead of the command number (by 1 to 7,
   modulo 16), the tile discards TU commands up to the next command with
   ``picture_start`` and compares again.
 * Otherwise the residual link is behind (by 1 to 8), and the tile discards
   residual beats up to the next ``res_picture_start`` and compares again.
 
-From the first comparison on, the tile counts the picture starts it takes on
-each link (TU commands with ``picture_start`` and beats with
-``res_picture_start``) and keeps either link at most 6 pictures ahead of the
-other. It holds ``res_ready`` low while the residual link has taken 6 more
-picture starts than the command link, and ``cmd_ready`` low while the command
-link has taken 6 more. Within that limit the residual link is also held by
-the residual buffers, which take at most 512 beats ahead of their TU commands
+A picture start is thus taken before the links are started only when the
+comparison discards it, at an edge where the other link holds a picture
+start or has just had one taken. A reset before the links are started
+leaves both links where they were, so any number of resets, however close
+together, meets the same pair of pictures.
+
+From the start of the links on, the tile counts the picture starts it takes
+on each link and keeps either link at most 6 pictures ahead of the other. It
+holds ``res_ready`` low while the residual link has taken 6 more picture
+starts than the command link, and ``cmd_ready`` low while the command link
+has taken 6 more. Within that limit the residual link is also held by the
+residual buffers, which take at most 512 beats ahead of their TU commands
 whatever the TU sizes, and the command link by the 8-packet command queue.
 The limit is reached only with very small pictures. With pictures of one 8x8
 TU (16 beats) and the command link stopped after picture 3, the tile takes
 the residuals of pictures 0 to 8 and the first two beats of picture 9, and
 then holds ``res_ready`` low.
 
-A reset therefore meets numbers that differ by at most 6 with the residual
-link ahead and at most 7 with it behind. The extra picture on the command
-side is one whose configuration packet the tile had taken but whose picture
-start it had not, since the tile then discards that picture. Every such
-difference is resolved by the rules above. In the example, a reset finds
-picture 4 next on the command link and picture 10 on the residual link. The
-tile discards the commands of pictures 4 to 9 and starts both links on
-picture 10.
-
-The count starts again at each reset. A second reset before the first
-comparison adds what the tile took in between. On the residual link that is
-at most one picture start, which the rules above still resolve. On the command
-link it can be up to six picture starts when pictures have only a few TUs, and
-the tile can then start the links on pictures 16 apart, so a second reset
-should not come before the picture numbers have been compared.
+A reset therefore meets numbers that differ by at most 6, which the rules
+above resolve. In the example, a reset finds picture 4 next on the command
+link and picture 10 on the residual link. The tile discards the commands of
+pictures 4 to 9 and starts both links on picture 10.
 
 The first reconstructed beat after the reset has ``rec_picture_start`` high,
 so the loop filter can abandon a picture that the reset cut short.

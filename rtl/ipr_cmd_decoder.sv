@@ -1,11 +1,10 @@
 // Packet decoder
 // Commands are sampled at the port, queued raw, and decoded at the queue head, where configuration
 // packets update the configuration registers and TU commands become descriptors for the sequencer
-// and the residual path. After a reset the head waits for a configuration packet and a TU command
-// with picture_start, then compares picture numbers with the residual link and drops pictures on
-// whichever link is behind until they agree. From the first comparison on, it counts the picture
-// starts taken on both links and holds the ready of a link that is PICTURE_LEAD pictures ahead, so
-// that the 4-bit numbers met after a later reset can still tell ahead from behind.
+// and the residual path. After a reset no picture start is taken on either link until the picture
+// numbers have been compared: each packet is looked at with cmd_ready low and taken two edges later
+// unless it is a TU command with picture_start. From the restart on, the picture starts taken on
+// both links are counted and the ready of a link that is PICTURE_LEAD pictures ahead is held low.
 module ipr_cmd_decoder
   import ipr_pkg::*;
 (
@@ -43,8 +42,10 @@ module ipr_cmd_decoder
 
   localparam logic [1:0] WAIT_CONFIG = 2'd0;
   localparam logic [1:0] WAIT_START = 2'd1;
-  localparam logic [1:0] ALIGN = 2'd2;
   localparam logic [1:0] RUN = 2'd3;
+
+  logic [1:0] state;
+  logic [1:0] state_next;
 
   // Port register
   // The data register samples the pins with no logic in front. The ready flop is copied so that
@@ -67,9 +68,10 @@ module ipr_cmd_decoder
     end
   end
 
+  // In reset and until the restart the port register also samples packets that are not taken
   ipr_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (cmd_ready),
+    .enable      (cmd_ready | (state != RUN) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -123,20 +125,26 @@ module ipr_cmd_decoder
   end
 
   // Ready counts the port register, the transfer at the coming edge and the one it allows, with
-  // no credit for pops, so the queue never overflows. It is cleared from the pin register and set
-  // in the last cycle of the unit reset, so it is low at exactly the edges where the unit is in reset.
+  // no credit for pops, so the queue never overflows. It is cleared from the pin register, so it is
+  // low at every edge where the unit is in reset. Until the restart a packet is taken only once it
+  // has been seen at the port with ready low and is not a picture start, or the comparison lets it go.
   logic [4:0] queue_claim;
   logic       command_room;
+  logic       port_waiting;
+  logic       port_picture_start;
+  logic       command_start_take;
 
   assign queue_claim = 5'(queue_count) + 5'(port_take) + 5'(cmd_ready);
+  assign port_waiting = port_valid & ~port_ready & ~cmd_ready;
+  assign port_picture_start = (port_data[63:62] == KIND_TU) & port_data[22];
 
   always_ff @(posedge clk) begin
-    if (!rst_pin_n) begin
+    if (!rst_pin_n || !rst_n) begin
       cmd_ready <= 1'b0;
-    end else if (!rst_n) begin
-      cmd_ready <= 1'b1;
-    end else begin
+    end else if (state == RUN) begin
       cmd_ready <= (queue_claim < 5'(QUEUE_DEPTH)) & command_room;
+    end else begin
+      cmd_ready <= port_waiting & (~port_picture_start | command_start_take);
     end
   end
 
@@ -148,15 +156,11 @@ module ipr_cmd_decoder
   logic        head_valid;
   logic        head_is_tu;
   logic        head_is_config;
-  logic        head_start;
-  logic [3:0]  head_id;
 
   assign head = queue_data[queue_read];
   assign head_valid = queue_count != 4'd0;
   assign head_is_tu = head[63:62] == KIND_TU;
   assign head_is_config = head[63:62] == KIND_CONFIG;
-  assign head_start = head[22];
-  assign head_id = head[21:18];
 
   // Configuration registers
   logic [11:0] config_width;
@@ -223,27 +227,33 @@ module ipr_cmd_decoder
     end
   end
 
-  // Restart and head actions
-  // The residual number is ahead when it leads the command number by 1 to 7, modulo 16.
-  logic [1:0] state;
-  logic [1:0] state_next;
+  // Restart
+  // The command number is the TU command waiting at the port, compared once every packet before
+  // it has left the queue. The residual number is ahead when it leads by 1 to 7, modulo 16. Equal
+  // numbers with no configuration packet since the reset drop the picture on both links.
+  logic       compare;
   logic [3:0] id_lead;
-  logic       residual_ahead;
+  logic       residual_behind;
   logic       desc_space;
   logic       desc_push;
   logic       seq_full;
   logic       rp_full;
 
-  assign id_lead = res_sync_id - head_id;
-  assign residual_ahead = (id_lead != 4'd0) && !id_lead[3];
+  assign compare = (state != RUN) & port_waiting & port_picture_start & ~head_valid & res_sync_valid;
+  assign id_lead = res_sync_id - port_data[21:18];
+  assign residual_behind = id_lead[3];
+  assign command_start_take = compare & ~residual_behind;
+  assign res_sync_go = compare & (id_lead == 4'd0) & (state == WAIT_START);
+  assign res_sync_drop = compare & (residual_behind | ((id_lead == 4'd0) & (state == WAIT_CONFIG)));
   assign desc_space = !seq_full && !rp_full;
 
+  // Head actions
+  // Before the restart every TU command at the head is dropped, since a picture start reaches the
+  // queue only when the comparison drops it.
   always_comb begin
     queue_pop = 1'b0;
     desc_push = 1'b0;
     config_load = 1'b0;
-    res_sync_go = 1'b0;
-    res_sync_drop = 1'b0;
     state_next = state;
 
     if (head_valid) begin
@@ -253,43 +263,16 @@ module ipr_cmd_decoder
         if (head_is_config && (state == WAIT_CONFIG)) begin
           state_next = WAIT_START;
         end
+      end else if (state == RUN) begin
+        if (desc_space) begin
+          desc_push = 1'b1;
+          queue_pop = 1'b1;
+        end
       end else begin
-        case (state)
-          WAIT_CONFIG: begin
-            queue_pop = 1'b1;
-          end
-          WAIT_START: begin
-            if (head_start) begin
-              state_next = ALIGN;
-            end else begin
-              queue_pop = 1'b1;
-            end
-          end
-          ALIGN: begin
-            if (res_sync_valid) begin
-              if (id_lead == 4'd0) begin
-                if (desc_space) begin
-                  desc_push = 1'b1;
-                  queue_pop = 1'b1;
-                  res_sync_go = 1'b1;
-                  state_next = RUN;
-                end
-              end else if (residual_ahead) begin
-                queue_pop = 1'b1;
-                state_next = WAIT_START;
-              end else begin
-                res_sync_drop = 1'b1;
-              end
-            end
-          end
-          default: begin
-            if (desc_space) begin
-              desc_push = 1'b1;
-              queue_pop = 1'b1;
-            end
-          end
-        endcase
+        queue_pop = 1'b1;
       end
+    end else if (res_sync_go) begin
+      state_next = RUN;
     end
   end
 
@@ -303,41 +286,30 @@ module ipr_cmd_decoder
 
   // Picture lead
   // picture_lead counts picture starts taken at the residual port less those taken at the command
-  // port. It is loaded at each comparison, where the held residual start is the last one taken and
-  // the command port has taken the head and every start queued behind it. The two transfers that
-  // a ready still allows carry at most one picture start, since a picture has more than one beat
-  // and a configuration packet comes before every picture start.
+  // port since the restart. The two transfers that a ready still allows carry at most one picture
+  // start, since a picture has more than one beat and a configuration packet comes before every
+  // picture start.
   logic              command_start_taken;
-  logic              queue_start_pop;
-  logic              compare;
-  logic [3:0]        queue_starts;
-  logic              lead_known;
   logic signed [5:0] picture_lead;
   logic signed [5:0] picture_lead_next;
 
-  assign command_start_taken = port_take & (port_data[63:62] == KIND_TU) & port_data[22];
-  assign queue_start_pop = queue_pop & head_is_tu & head_start;
-  assign compare = (state == ALIGN) & res_sync_valid;
+  assign command_start_taken = port_take & port_picture_start;
 
   always_comb begin
-    if (compare) begin
-      picture_lead_next = 6'(signed'(id_lead)) + 6'sd1 - 6'(queue_starts) - 6'(command_start_taken);
+    if (state != RUN) begin
+      picture_lead_next = '0;
     end else begin
       picture_lead_next = picture_lead + 6'(res_picture_taken) - 6'(command_start_taken);
     end
   end
 
-  assign command_room = !lead_known || (picture_lead_next > -PICTURE_LEAD);
-  assign res_picture_room = !lead_known || (picture_lead_next < PICTURE_LEAD);
+  assign command_room = picture_lead_next > -PICTURE_LEAD;
+  assign res_picture_room = picture_lead_next < PICTURE_LEAD;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_starts <= '0;
-      lead_known <= 1'b0;
       picture_lead <= '0;
     end else begin
-      queue_starts <= queue_starts + 4'(command_start_taken) - 4'(queue_start_pop);
-      lead_known <= lead_known | compare;
       picture_lead <= picture_lead_next;
     end
   end

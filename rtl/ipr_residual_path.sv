@@ -48,6 +48,8 @@ module ipr_residual_path
 
   localparam int BUFFER_BEATS = 512;
 
+  logic [1:0] state;
+
   // Port register
   logic         port_valid;
   logic         port_ready;
@@ -69,9 +71,10 @@ module ipr_residual_path
     end
   end
 
+  // In reset and until the restart the port register also samples beats that are not taken
   ipr_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (res_ready),
+    .enable      (res_ready | (state != RUN) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -85,9 +88,9 @@ module ipr_residual_path
   assign port_take = port_valid & port_ready;
 
   // Picture alignment state
-  // After a reset, beats are dropped until one with res_picture_start. That beat waits in the
-  // gather register, with res_ready low, until the decoder either starts or drops the picture.
-  logic [1:0] state;
+  // After a reset, beats are dropped until one with res_picture_start waits at the port, not taken,
+  // and res_ready stays low until the decoder either starts or drops the picture. A dropped start
+  // beat is taken and discarded like the beats before it.
   logic       running;
   logic       flush;
   logic       hunt_found;
@@ -95,7 +98,7 @@ module ipr_residual_path
 
   assign running = state == RUN;
   assign flush = (state == HOLD) & res_sync_drop;
-  assign hunt_found = (state == HUNT) & port_take & port_start;
+  assign hunt_found = (state == HUNT) & port_valid & ~port_ready & ~res_ready & port_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +193,7 @@ module ipr_residual_path
   logic gather_clk;
   logic word_clk;
 
-  assign port_store = port_take & ~(consume & from_port) & ((state != HUNT) | port_start);
+  assign port_store = port_take & ~(consume & from_port) & (state != HUNT);
   assign gather_keep = gather_valid & ~(consume & from_gather);
   assign word_load = port_store & gather_keep & ~flush;
   assign gather_load = port_store & ~gather_keep & ~flush;
@@ -378,21 +381,20 @@ module ipr_residual_path
   // Ready
   // Every beat on the write side and the two transfers that can still arrive are counted
   // against the 256 buffer words. The decoder clears res_picture_room while the residual link is
-  // as many pictures ahead as it may go. Ready is cleared from the pin register and set in the last
-  // cycle of the unit reset, so it is low at exactly the edges where the unit is in reset.
+  // as many pictures ahead as it may go. Ready is cleared from the pin register, so it is low at
+  // every edge where the unit is in reset. While hunting, a beat is taken only once it has been
+  // seen at the port with ready low and is not a picture start.
   logic [9:0] beats_claimed;
 
   assign beats_claimed = {stored_words, 1'b0} + {8'd0, word_valid, 1'b0} + 10'(gather_valid) + 10'(port_take) + 10'(res_ready);
   assign res_picture_taken = port_take & port_start;
 
   always_ff @(posedge clk) begin
-    if (!rst_pin_n) begin
+    if (!rst_pin_n || !rst_n) begin
       res_ready <= 1'b0;
-    end else if (!rst_n) begin
-      res_ready <= 1'b1;
     end else begin
       case (state)
-        HUNT: res_ready <= ~hunt_found;
+        HUNT: res_ready <= port_valid & ~port_ready & ~res_ready & ~port_start;
         HOLD: res_ready <= flush;
         default: res_ready <= (beats_claimed <= 10'(BUFFER_BEATS - 2)) & res_picture_room;
       endcase
