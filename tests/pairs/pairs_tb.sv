@@ -26,6 +26,12 @@
 // mode has its own class and angle, so modes are swept one by one, not by class. The luma and
 // chroma contexts are built alike at N = 32 apart from the first-pass decision, so a pair and the
 // pair with both contexts swapped take the same time.
+//
+// In a picture exactly 32 wide the second TU sits at the top of a CTU row below the first and is
+// handed over only after the first TU's last write-back beat, so its whole fill adds to the
+// interval. With strong smoothing and a luma mode that is filtered at N = 32, that fill reads all
+// eight chunks for the flatness samples and then asks for them again for the walk. Transform skip,
+// DPCM, the colour transform and boundary_off change only values at N = 32.
 
 module automatic pairs_tb;
 
@@ -89,6 +95,8 @@ module automatic pairs_tb;
     string name;
     int width;
     bit smoothing;
+    bit act;
+    bit dpcm;
     bit jit;
     int count;
     logic [63:0] command [MAX_TUS];
@@ -134,8 +142,9 @@ module automatic pairs_tb;
     return words.size();
   endfunction
 
-  // name width strong jit count, then size x y luma chroma avail for each TU; avail is bits 17:1
-  // of the command in hex
+  // name width config jit count, then size x y luma chroma avail for each TU. Bits 0, 1 and 2 of
+  // config are strong smoothing, act_enable and dpcm_enable. avail is in hex, bits 16:0 for bits
+  // 17:1 of the command and bits 21:17 for its flags, bits 27:23.
   function automatic bit parse_case(string line, output case_t c, output string reason);
     string words [$];
     int fields;
@@ -148,7 +157,9 @@ module automatic pairs_tb;
     end
     c.name = words[0];
     c.width = words[1].atoi();
-    c.smoothing = words[2].atoi() != 0;
+    c.smoothing = words[2].atoi() % 2;
+    c.act = words[2].atoi() / 2 % 2;
+    c.dpcm = words[2].atoi() / 4 % 2;
     c.jit = words[3].atoi() != 0;
     c.count = words[4].atoi();
     if (c.count < 2 || c.count > MAX_TUS || fields != 5 + 6 * c.count) begin
@@ -157,6 +168,10 @@ module automatic pairs_tb;
     end
     if (c.width < 8 || c.width > 3840 || c.width % 8 != 0) begin
       reason = "bad width";
+      return 0;
+    end
+    if (words[2].atoi() < 0 || words[2].atoi() > 7) begin
+      reason = "bad configuration";
       return 0;
     end
     for (int t = 0; t < c.count; t++) begin
@@ -175,7 +190,7 @@ module automatic pairs_tb;
       digits = words[10 + 6 * t];
       avail = digits.atohex();
       if (!(size inside {4, 8, 16, 32}) || x % size != 0 || y % size != 0 || luma < 0 || luma > 34 ||
-          chroma < 0 || chroma > 34 || avail < 0 || avail > 'h1ffff || x + size > c.width) begin
+          chroma < 0 || chroma > 34 || avail < 0 || avail > 'h3fffff || x + size > c.width) begin
         reason = $sformatf("bad TU %0d", t);
         return 0;
       end
@@ -192,6 +207,7 @@ module automatic pairs_tb;
       c.command[t][47:38] = 10'(x / 4);
       c.command[t][37:28] = 10'(y / 4);
       c.command[t][22] = (t == 0);
+      c.command[t][27:23] = 5'(avail >> 17);
       c.command[t][17:1] = 17'(avail);
     end
     return 1;
@@ -326,8 +342,8 @@ module automatic pairs_tb;
     rng = new(64'(number) + 1);
     cfg.width = c.width;
     cfg.strong_smoothing = c.smoothing;
-    cfg.act_enable = 0;
-    cfg.dpcm_enable = 0;
+    cfg.act_enable = c.act;
+    cfg.dpcm_enable = c.dpcm;
     if (!check_output)
       return;
     for (int t = 0; t < c.count; t++) begin

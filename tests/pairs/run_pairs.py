@@ -20,27 +20,54 @@ BELOW_LEFT_UNITS = {4: 0x1, 8: 0x1, 16: 0x3, 32: 0xF}
 ABOVE_UNITS = {4: 0x100, 8: 0x100, 16: 0x300, 32: 0xF00}
 ABOVE_RIGHT_UNITS = {4: 0x1000, 8: 0x1000, 16: 0x3000, 32: 0xF000}
 
+# Configuration packet bits of a case, and TU flags (command bits 27:23) above bit 16 of the
+# availability field
+STRONG = 1
+ACT = 2
+DPCM = 4
+BOUNDARY_OFF = 1 << 17
+COLOUR_TRANSFORM = 1 << 18
+TRANSFORM_SKIP = 7 << 19
 
-def line(name, width, smoothing, late, tus):
-    fields = [name, str(width), str(smoothing), str(late), str(len(tus))]
+
+def line(name, width, config, late, tus):
+    fields = [name, str(width), str(config), str(late), str(len(tus))]
     for size, x, y, luma, chroma, avail in tus:
         fields += [str(size), str(x), str(y), str(luma), str(chroma), format(avail, "x")]
     return " ".join(fields)
+
+
+def setting(config, flags):
+    """Name suffix of a case outside the plain configuration"""
+    text = f"@c{config}" if config else ""
+    if any(flags):
+        text += "@f" + ".".join(f"{flag >> 17:x}" for flag in flags)
+    return text
+
+
+def random_setting(rng, count):
+    """Any configuration packet and any flags for each of count TUs"""
+    return rng.randrange(8), tuple(rng.randrange(32) << 17 for _ in range(count))
+
+
+def random_pair(rng):
+    """Modes 10 and 26 a quarter of the time, since only they turn implicit DPCM on"""
+    return tuple(rng.choice((10, 26)) if rng.random() < 0.25 else rng.randrange(35) for _ in range(2))
 
 
 # Independent 32x32 pairs. "mid": the second TU is not at the top of a CTU row, so its fill starts a
 # cycle after the first TU starts predicting. "top": both at the top of the row, so the second waits
 # for the first TU's pending corner. "scan" adds a first pass (strong smoothing and above units
 # marked available), and those cases are timing only, since the above units were not sent.
-def independent(group, first, second):
-    name = f"{group}:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+def independent(group, first, second, config=0, flags=(0, 0)):
+    name = f"{group}:{first[0]}/{first[1]}-{second[0]}/{second[1]}{setting(config, flags)}"
     top = group.startswith("top")
     scan = group.endswith("scan")
     place_a = (0, 0) if top else (32, 0)
     place_b = (32, 0) if top else (0, 32)
     avail = 0xF00 if scan else 0
-    return line(name, 64, int(scan), 0,
-                [(32, *place_a, *first, 0), (32, *place_b, *second, avail)])
+    return line(name, 64, int(scan) | config, 0,
+                [(32, *place_a, *first, flags[0]), (32, *place_b, *second, avail | flags[1])])
 
 
 # The mid pair behind a 32x32 TU at (0,0), so that the first TU of the pair starts on a reference file
@@ -57,12 +84,27 @@ def corner_rule(first, second):
     return line(name, 32, 0, 0, [(32, 0, 32, *first, 0), (32, 0, 64, *second, 0)])
 
 
+# The same pair with the settings that can change its time. With strong smoothing ("w32s") a second
+# TU whose luma mode is filtered gets a first pass over all eight chunks, and as it is handed over
+# only after the last beat of the first, the pass adds to the interval. "w32lead" puts a 32x32 TU at
+# (0,0) ahead of the pair, whose above units the first TU of the pair then may read. "w32set" draws
+# any configuration, any TU flags and the above-right units beyond the width of the second TU.
+def corner_rule_set(group, first, second, config, flags=(0, 0), lead=None, above=0, beyond=0):
+    name = f"{group}:{first[0]}/{first[1]}-{second[0]}/{second[1]}{setting(config, flags)}"
+    tus = [(32, 0, 32, *first, above | flags[0]), (32, 0, 64, *second, beyond | flags[1])]
+    if lead is not None:
+        name = f"{group}{lead[0]}/{lead[1]}:{name.split(':', 1)[1]}"
+        tus.insert(0, (32, 0, 0, *lead, 0))
+    return line(name, 32, config, 0, tus)
+
+
 # Dependent pairs of size N. "left": B at (N,0) reads A at (0,0) through its left units. "right": B at
 # (0,N) reads A at (N,0) through its above-right units, with its above units marked as well.
 # "full" also marks the below-left units, so that no first pass is needed; the units that A does not
 # hold were not sent, so those cases are timing only.
-def dependent(size, geometry, full, first, second):
-    name = f"dep{size}_{geometry}{'_full' if full else ''}:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+def dependent(size, geometry, full, first, second, config=0, flags=(0, 0), group="dep"):
+    name = (f"{group}{size}_{geometry}{'_full' if full else ''}:{first[0]}/{first[1]}-{second[0]}/{second[1]}"
+            f"{setting(config, flags)}")
     if geometry == "left":
         place_a, place_b = (0, 0), (size, 0)
         avail = LEFT_UNITS[size]
@@ -71,7 +113,7 @@ def dependent(size, geometry, full, first, second):
         avail = ABOVE_RIGHT_UNITS[size] | ABOVE_UNITS[size]
     if full:
         avail |= BELOW_LEFT_UNITS[size] | LEFT_UNITS[size]
-    return line(name, 64, 0, 1, [(size, *place_a, *first, 0), (size, *place_b, *second, avail)])
+    return line(name, 64, config, 1, [(size, *place_a, *first, flags[0]), (size, *place_b, *second, avail | flags[1])])
 
 
 def checked(rng, count):
@@ -88,6 +130,24 @@ def checked(rng, count):
         else:
             size = (4, 8, 16, 32)[number % 4]
             cases.append(dependent(size, "left", False, first, second))
+    return cases
+
+
+def checked_settings(rng, count):
+    """Legal pairs in any configuration and with any flags, scored against the model"""
+    cases = []
+    for number in range(count):
+        config, flags = random_setting(rng, 2)
+        first = random_pair(rng)
+        second = random_pair(rng)
+        kind = number % 3
+        if kind == 0:
+            cases.append(independent("midset", first, second, config, flags))
+        elif kind == 1:
+            cases.append(corner_rule_set("w32set", first, second, config, flags, beyond=rng.randrange(16) << 12))
+        else:
+            size = (4, 8, 16, 32)[number % 4]
+            cases.append(dependent(size, "left", False, first, second, config, flags, group="depset"))
     return cases
 
 
@@ -133,7 +193,46 @@ def build_cases(quick, seed):
         for b in ((34, 34), (2, 2), (0, 0), (18, 18)):
             timing += [dependent(size, "left", False, a, b) for a in (rng.sample(ALL_PAIRS, 30) if quick else ALL_PAIRS)]
 
-    return timing, checked(rng, 150 if quick else 1500)
+    # Settings other than the plain configuration, from a generator of their own so that the cases
+    # above stay as they were. At width 32 every second TU with strong smoothing after a few first
+    # TUs, every first TU before the slowest second TUs, and random settings. In mid-row and for the
+    # dependent pairs, every second TU after the worst first TU with strong smoothing, and random
+    # settings.
+    other = random.Random(seed + 1000)
+    firsts = [(0, 0), (10, 26)] if quick else [(0, 0), (10, 26), (34, 34), (1, 1), (26, 10), (2, 18)]
+    for a in firsts:
+        seconds = other.sample(ALL_PAIRS, 100) if quick else ALL_PAIRS
+        timing += [corner_rule_set("w32s", a, b, STRONG) for b in seconds]
+    for b in ((0, 34), (34, 34), (2, 34), (34, 2)):
+        timing += [corner_rule_set("w32s", a, b, STRONG) for a in (other.sample(ALL_PAIRS, 50) if quick else ALL_PAIRS)]
+    for b in (other.sample(ALL_PAIRS, 50) if quick else ALL_PAIRS):
+        timing.append(corner_rule_set("w32lead", (0, 0), b, STRONG, lead=(0, 0), above=0xF00))
+    for _ in range(300 if quick else 4000):
+        config, flags = random_setting(other, 2)
+        timing.append(corner_rule_set("w32set", random_pair(other), random_pair(other), config, flags,
+                                      beyond=other.randrange(16) << 12))
+    for _ in range(50 if quick else 500):
+        config, flags = random_setting(other, 2)
+        timing.append(corner_rule_set("w32lead", random_pair(other), random_pair(other), config, flags,
+                                      lead=random_pair(other), above=other.choice((0, 0xF00)),
+                                      beyond=other.randrange(16) << 12))
+    for a in ((0, 18), (21, 29)):
+        timing += [independent("midset", a, b, STRONG) for b in (other.sample(ALL_PAIRS, 100) if quick else ALL_PAIRS)]
+    for _ in range(300 if quick else 4000):
+        config, flags = random_setting(other, 2)
+        timing.append(independent("midset", random_pair(other), random_pair(other), config, flags))
+    for size in (4, 8, 16, 32):
+        for geometry in ("left", "right"):
+            for full in (False, True):
+                if size == 32:
+                    seconds = other.sample(ALL_PAIRS, 30) if quick else ALL_PAIRS
+                    timing += [dependent(size, geometry, full, (0, 0), b, STRONG, group="depset") for b in seconds]
+                for _ in range(20 if quick else 250):
+                    config, flags = random_setting(other, 2)
+                    timing.append(dependent(size, geometry, full, random_pair(other), random_pair(other), config, flags,
+                                            group="depset"))
+
+    return timing, checked(rng, 150 if quick else 1500) + checked_settings(other, 50 if quick else 500)
 
 
 FIELD = re.compile(r"(\w+)=(-?\d+)")
@@ -267,13 +366,20 @@ def main():
         ("32x32 interval, top, first pass", "interval", lambda n: n.startswith("top_scan:")),
         ("32x32 interval, mid, behind a leading TU", "interval", lambda n: n.startswith("lead")),
         ("32x32 interval, corner rule at width 32", "interval", lambda n: n.startswith("w32:")),
+        ("32x32 interval, width 32, strong smoothing", "interval", lambda n: n.startswith("w32s:")),
+        ("32x32 interval, width 32, behind a TU", "interval", lambda n: n.startswith("w32lead")),
+        ("32x32 interval, width 32, any setting", "interval", lambda n: n.startswith("w32set:")),
+        ("32x32 interval, mid, any setting", "interval", lambda n: n.startswith("midset:")),
         ("4x4 dependent interval (tu4_dep_cycles)", "interval", lambda n: n.startswith("dep4_")),
+        ("4x4 dependent interval, any setting", "interval", lambda n: n.startswith("depset4_")),
     ]
     for size in (4, 8, 16, 32):
         rows.append((f"{size}x{size} dependent, last rec to first rec", "latency_rec",
                      lambda n, s=size: n.startswith(f"dep{s}_")))
         rows.append((f"{size}x{size} dependent, last residual to first rec", "latency_res",
                      lambda n, s=size: n.startswith(f"dep{s}_")))
+        rows.append((f"{size}x{size} dependent, any setting", "latency_res",
+                     lambda n, s=size: n.startswith(f"depset{s}_")))
     for title, key, select in rows:
         top, count = worst(records, key, select)
         if top is None:
