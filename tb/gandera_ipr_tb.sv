@@ -932,9 +932,12 @@ module automatic gandera_ipr_tb;
   // in the first run, so the prediction waits for every beat, and then come one a cycle.
   localparam int WORST_PAIRS = 7;
   localparam int WORST_RESET = 4;
-  string worst_names [WORST_PAIRS] = '{"mid:0/18-34/2", "top:26/18-34/2", "w32:0/0-0/34", "dep4_left:10/26-32/19",
+  string worst_names [WORST_PAIRS] = '{"mid:0/18-34/2", "top:26/18-34/2", "w32s:0/0-0/34@c1", "dep4_left:10/26-32/19",
                                        "dep8_left:0/0-0/33", "dep16_left:3/22-34/6", "dep32_left:11/18-34/13"};
   int worst_widths [WORST_PAIRS] = '{64, 64, 32, 64, 64, 64, 64};
+
+  // Strong smoothing gives the second TU at width 32 a first pass, which its late hand-over exposes
+  bit worst_strong [WORST_PAIRS] = '{0, 0, 1, 0, 0, 0, 0};
 
   // Size, x, y, luma and chroma mode, and bits 17:1 of the command for both TUs
   int worst_tus [WORST_PAIRS][2][6] = '{
@@ -972,7 +975,7 @@ module automatic gandera_ipr_tb;
         worst_name[stream.tus.size()] = (run == 1) ? {worst_names[k], " with late residuals"} : worst_names[k];
         if (run == 1)
           late_first[stream.tus.size()] = 1;
-        stream.begin_picture(make_cfg(worst_widths[k], 0, 0, 0), height);
+        stream.begin_picture(make_cfg(worst_widths[k], worst_strong[k], 0, 0), height);
         for (int n = 0; n < 2; n++) begin
           ipr_tu t;
           bit [16:0] avail;
