@@ -222,6 +222,8 @@ Records:
   ends, and the sign-off run passes every check but the open goals
 * ``pairs-1.rst``: the TU-pair sweep over every pair of modes, and the
   worst throughput figures it gives
+* ``pairs-2.rst``: the width-32 pair with strong smoothing on (385 cycles),
+  and the sweep over configuration bits and TU flags
 * ``grt-10.rst``: the RTL with the four mends of this round from an empty
   build to global routing and its repairs
 * ``final-11.rst``: grt-10's routed database through the swap ECO, the GDS
