@@ -347,8 +347,9 @@ Case                                         Cycles  Worst pair
 ============================================ ======= ===============================
 Two independent 32x32 TUs, first beat to     326     modes 0/18 at (32,0), then
 first beat                                           34/2 at (0,32), 64 wide
-The same in a picture exactly 32 wide, the   374     modes 0/0 at (0,32), then 0/34
-second at the top of a CTU row                       at (0,64)
+The same in a picture exactly 32 wide, the   385     modes 0/0 at (0,32), then 0/34
+second at the top of a CTU row                       at (0,64), strong smoothing on
+                                                     (374 with it off)
 A 4x4 TU reading the 4x4 TU before it,       33      modes 10/26, then 32/19
 first beat to first beat
 Last residual beat of a TU at the port to    34, 53, modes 32/19, 0/33, 34/6 and

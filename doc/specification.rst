@@ -298,9 +298,25 @@ reads end, 65 for the walk and 4 through the write pipeline.
 A picture exactly 32 wide is slower. A TU at the top of a CTU row is handed
 over only once the corner p[N-1][-1] of the TU before it is captured, and
 with one TU a row that TU is the one just above, so the new TU waits for
-its whole write-back even where it reads nothing of it. The worst pair there
-(modes 0/0 at (0,32), then 0/34 at (0,64)) takes 374 cycles, the worst
-of the 2,450 pairs tried there.
+its whole write-back even where it reads nothing of it, and its fill starts
+in the cycle that the last beat of that TU leaves. With strong smoothing on
+and a luma mode that is filtered at N = 32, the fill first requests all
+eight chunks for the five flatness samples and takes a cycle to decide.
+Since a 32x32 TU holds only two chunks at a time, the walk then requests
+all eight again, and the fill takes 84 cycles instead of 73. The worst pair
+there (modes 0/0 at (0,32), then 0/34 at (0,64), strong smoothing on) takes
+385 cycles: 255 to the last beat of the first TU, 84 for the fill and 46
+from the start of prediction to the first beat. Every second TU with a
+filtered luma mode and mode 34 in either context takes the same, whatever
+the first TU, and with strong smoothing off the worst is 374. The other
+configuration bits and the TU flags change nothing there, because
+``boundary_off`` acts only below N = 32 and transform skip, DPCM and the
+colour transform change only values. ``make pairs`` at 451485f (the RTL of
+95aa625) finds 385 as the worst of 20,592 cases at width 32 over the modes,
+configuration bits and TU flags, and ``make pairs
+PAIRS_CASES=tests/cases/pairs_w32_worst.txt`` reruns the pair. In mid-row
+the first pass runs under the prediction of the TU before, and the worst
+stays 326 with any setting.
 Meeting 256 for every pair needs prediction to start on a partly written
 array, with each group waiting for its entries, which is not built.
 

@@ -96,7 +96,9 @@ The ``workload`` run ends with the slowest pairs that the pair sweep
 sweep, each pair starts from a 4-cycle reset with both links offered in
 every cycle and ``rec_ready`` high. There are three independent 32x32 pairs
 (in mid-row, at the top of a CTU row, and two TUs in a picture 32 samples
-wide, where the second waits for the first under the top-of-row corner rule)
+wide with strong smoothing on, where the second waits for the first under
+the top-of-row corner rule and its fill then runs the first pass for the
+smoothing decision)
 and one dependent pair of each size, whose second TU reads the first
 through its left units. Each dependent pair then runs again with late
 residuals. The beats of its first TU after the picture-start beat are held
@@ -110,16 +112,16 @@ prints the pair that gave each of them:
 ================== ===================================================== ===============
 Figure             Measures                                              RTL
 ================== ===================================================== ===============
-``tu32_cycles``    first beat to first beat, independent 32x32 TUs       374
+``tu32_cycles``    first beat to first beat, independent 32x32 TUs       385
 ``tu4_dep_cycles`` first beat to first beat, dependent 4x4 TUs           33
 ``dep_latency_N``  edge that takes the first TU's last residual beat to  34, 53, 82, 134
                    the dependent TU's first beat, late residuals only
 ``dep_gap_N``      first TU's last beat to the dependent TU's first beat 30, 49, 78, 130
 ================== ===================================================== ===============
 
-The 374 comes from the pair at width 32. The other two independent pairs
-give 326, and the random part of the run gives 307. The RTL column lists
-N = 4, 8, 16 and 32 in turn.
+The 385 comes from the pair at width 32 (374 with strong smoothing off).
+The other two independent pairs give 326, and the random part of the run
+gives 307. The RTL column lists N = 4, 8, 16 and 32 in turn.
 
 The ``reset`` run opens with 12 pictures (0 to 11), and its fifth reset is
 applied once the residual link has passed the second TU of picture 9. The

@@ -15,7 +15,7 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 The design is **not signed off**: its last sign-off run (final-12,
 `runs/final-12.rst`) gives `SIGNOFF OPEN gandera_ipr (not signed off): 27
 passed; open: goals`. Every check passes on the layout; the specification's
-two throughput goals stay open (374 and 33 cycles against 256 and 14), as
+two throughput goals stay open (385 and 33 cycles against 256 and 14), as
 they are a matter of the RTL's architecture.
 
 The RTL at the head (last changed at 95aa625) mends four faults found after
@@ -54,7 +54,7 @@ throughput figures are from the RTL and bench at the head.
 | Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 197 of 17,977 registers' next states rest on random cycles (64 runs of 20,000 cycles, no difference), the rest proved | final-12 |
 | Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | final-12 sign-off, bench at the head |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | final-12 sign-off, bench at the head |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 374 in a picture exactly 32 wide (the worst of 2,450 pairs tried there); 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements); 256 only where both arrays fit in a reference file | `make pairs` (`runs/pairs-1.rst`) and the bench workload, head RTL |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 385 in a picture exactly 32 wide with strong smoothing on (modes 0/0 at (0,32), then 0/34 at (0,64); 374 with smoothing off, since the second TU's fill then has no first pass for the smoothing decision), the worst of 20,592 cases there over the modes, configuration bits and TU flags; 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements and settings); 256 only where both arrays fit in a reference file | `make pairs` at 451485f (`runs/pairs-2.rst`), `make pairs PAIRS_CASES=tests/cases/pairs_w32_worst.txt` and the bench workload, head RTL |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds | `make pairs` and the bench workload, head RTL |
 | Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
 | No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
@@ -88,9 +88,11 @@ throughput figures are from the RTL and bench at the head.
   the swap step was added after the ECO's route; a clean run takes about
   7 h here, most of a session.
 * Throughput, size and dependent latency. In the pair sweep two
-  independent 32x32 TUs take up to 326 cycles, and 374 in a picture exactly
-  32 wide, where a top-of-row TU waits for the whole write-back of the TU
-  above it; a dependent 4x4 takes 33 cycles (goals 256 and 14). From the
+  independent 32x32 TUs take up to 326 cycles, and 385 in a picture exactly
+  32 wide with strong smoothing on, where a top-of-row TU waits for the
+  whole write-back of the TU above it and its fill then runs a first pass
+  for the smoothing decision (374 with smoothing off); a dependent 4x4
+  takes 33 cycles (goals 256 and 14). From the
   last residual beat at the port to the first beat of the next TU that reads
   its edge takes 34, 53, 82 and 134 cycles for 4x4 to 32x32 against 10. The
   cell count is nearly three times the estimate.
@@ -151,7 +153,7 @@ swap together (final-5).
 | `make xcheck`, `make scan` | four-state reset check, and the scan shift through every chain |
 | `make hazard-equiv` | proof that bit 9 of the hazard check's span ends changes nothing, with a stuck-at-1 control that must fail |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, the func and shift SDC as sign-off reads them, pin order, and timing models at SS and FF |
-| `make pairs` | the interval and latency sweep over TU pairs, every pair of modes in mid-row (`tests/pairs`, about 23 minutes at 4 jobs); `PAIRS_QUICK=1` runs a sample of 7,598 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
+| `make pairs` | the interval and latency sweep over TU pairs, every pair of modes in mid-row and the configuration bits and TU flags at width 32 (`tests/pairs`, about 17 minutes at 5 jobs); `PAIRS_QUICK=1` runs a sample of 9,388 cases, `tests/cases/pairs_w32_worst.txt` as `PAIRS_CASES` reruns the slowest width-32 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
 
 From an empty build the stages took 9 minutes for synthesis, 6 for the
