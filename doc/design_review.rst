@@ -121,9 +121,12 @@ run or test that covers it. Bench runs are named by their plusargs
        ``res_picture_id``). After reset the link that is behind is dropped
        until the numbers agree. Each link is held at most 6 pictures ahead
        of the other, so the difference after a reset stays within what the
-       4-bit numbers resolve.
-     - ``test=reset`` (commands ahead, residuals ahead, and links 10
-       pictures apart both ways)
+       4-bit numbers resolve. No picture start is taken on either link
+       before the numbers are compared, so resets before the comparison
+       move neither link.
+     - ``test=reset`` (commands ahead, residuals ahead, links 10 pictures
+       apart both ways, and two or three resets before the comparison with
+       one link silent)
    * - S2
      - The transpose bank breaks the 10-cycle dependency budget from 8x8
        up. A dependent horizontal 8x8 has its eighth column at cycle 14 and

@@ -152,13 +152,15 @@ Write-back, reconstruction to sequencer
   TU order.
 
 Restart, decoder and residual path
-  ``res_sync_valid`` and ``res_sync_id`` (the residual path holds a beat
-  with ``res_picture_start``), ``res_sync_go`` (start on it) and
-  ``res_sync_drop`` (discard the picture up to the next start). The
-  residual path reports ``res_picture_taken`` for each beat with
-  ``res_picture_start`` taken at the port, and the decoder clears
-  ``res_picture_room`` while the residual link is 6 pictures ahead of the
-  command link. The decoder also sends ``rp_dpcm_row``, ``rp_dpcm_column`` and ``rp_size_select``,
+  ``res_sync_valid`` and ``res_sync_id`` (a beat with
+  ``res_picture_start`` waits at the residual port, not taken),
+  ``res_sync_go`` (start on it) and ``res_sync_drop`` (take it and discard
+  the picture up to the next start). The decoder compares the number with
+  that of the TU command waiting at its own port, once its queue is empty.
+  The residual path reports ``res_picture_taken`` for each beat with
+  ``res_picture_start`` taken at the port, and from the start of the links
+  the decoder clears ``res_picture_room`` while the residual link is 6
+  pictures ahead of the command link. The decoder also sends ``rp_dpcm_row``, ``rp_dpcm_column`` and ``rp_size_select``,
   decoded from each descriptor, so that the residual path takes them from
   registers.
 

@@ -170,10 +170,18 @@ Reset                     Required before the next reset or the end
 picture 0
 16, residuals far ahead   a restart with the residuals ahead
 18, commands far ahead    a restart with the residuals behind
+19, 22 and 26, start of   a restart with equal numbers
+a segment
+20, 23, 24, 27 and 28,    no restart
+another reset follows
+21 and 25, residuals      a restart with the residuals behind, on picture 16
+silent                    of the segment
+29, commands silent       a restart with the residuals ahead, on picture 10
+                          of the segment
 ========================= ====================================================
 
-Resets 6 to 18 are applied with both links offered in every cycle and
-``rec_ready`` high. Resets 6 to 13 come in the middle of a picture, while
+Resets 6 to 29 are applied with both links offered in every cycle, unless
+a case stops one, and ``rec_ready`` high. Resets 6 to 13 come in the middle of a picture, while
 both links are inside it. For reset 14 both links wait at the start of a
 picture, and the command link is freed so that the picture's configuration
 packet is offered first at E+2. It must be taken after the reset and the
@@ -189,8 +197,33 @@ again from the third cycle after it. Resets 17 and 18 do the same with the
 links the other way round. A wrong pairing is reported with the picture
 whose residuals came out. The lead limit of 6 pictures (interface document,
 Reset) stops the leading link, so reset 16 finds picture 4 next on the
-command link and 10 on the residual link, and reset 18 finds 11 and 4, the
-difference of 7 that the interface document allows on that side.
+command link and 10 on the residual link. Reset 18 finds 11 and 4. The
+configuration packet of picture 10 went before that reset, so the tile
+compares the numbers of pictures 10 and 4, 6 apart, and then drops picture
+10 on both links.
+
+Resets 19 to 29 are applied before the picture numbers are compared, in
+three more segments of 32 such pictures numbered from 0. Each segment starts
+with a reset with both links at picture 0 (19, 22 and 26). In the first two
+the residual link then stops after picture 8 while the command link runs on
+until the lead limit holds it, and the tile is reset two (20, 21) or three
+(23 to 25) times, 300 cycles apart, with only the command link offered. The
+residual link is offered again 300 cycles after the last reset. In the third
+segment the command link stops after picture 3 and the residual link runs
+on, with three resets (27 to 29). A reset that another follows before any
+restart must have no restart of its own. On the RTL before the restart rule
+of the interface document, reset 21 built picture 21 of its segment from the
+residuals of picture 9, and reset 29 built picture 12 from those of
+picture 20.
+
+In every run, from each reset until the bench's model has started both
+links, the bench checks at the ports that both readies are low at every
+edge from E+2 through H+2, that a packet or beat is taken only two edges
+after an edge where it was offered with its ready low, and that a picture
+start is taken only at an edge where the other link offers one or had one
+taken at the edge before. At the edge that starts the second link, the
+first link may already take its next packet, so only picture starts are
+judged there.
 
 The bench was first run against a behavioural stand-in built on the model
 and against broken stand-ins (a wrong sample, a lost or repeated beat, a
