@@ -17,12 +17,14 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 # swap. DFFHQx4 has no scan twin, and RVT is loaded only for the port driver.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*_ASAP7* *_ASAP7_75t_R
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# $(1) the work folder
+orfs_in = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	WORK_HOME=$(CURDIR)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(call orfs_in,$(FLOW_WORK))
 
 # A stage runs again only when the checksum of its inputs changes.
 # $(1) stage, $(2) input files, $(3) command
@@ -141,18 +143,65 @@ final: eco
 	$(call stage,final,$(STAMPS)/eco-$(ECO) flow/route.mk flow/upper_layer_rc.tcl, \
 	  $(ORFS) do-finish do-gds)
 
+# Functional ECO: the RTL at the head, synthesised in a work folder of its
+# own, patched into a routed database built from earlier RTL
+# (ECO_FUNC_BASE, by default this build's, final-12's at the RTL of 95aa625).
+# flow/eco_func_patch.py finds the register, clock-gate and output pins
+# whose function changed and the cells that drive them anew, and
+# flow/eco_func.tcl makes the edits, repairs and routes the changed nets; the
+# fill, final report and GDS follow in the work folder. Sign-off of the
+# result is signoff/gandera_ipr_eco.toml. On a database built from the head's
+# own RTL the patch is empty.
+ECO_FUNC_WORK ?= build/eco_func
+ECO_FUNC_BASE ?= $(RESULTS)
+ECO_FUNC_RESULTS := $(ECO_FUNC_WORK)/results/asap7/gandera_ipr/base
+# Without the wires of nets across a router worker's edge removed first, the
+# router stopped 19 min into its first round on a scan enable pin that no edit
+# touched (DRT-1231), as on final-9
+ECO_FUNC_EDGES ?= 1
+ECO_FUNC_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_FUNC_ORFS = $(call orfs_in,$(ECO_FUNC_WORK))
+
+.PHONY: eco-func
+eco-func:
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(ECO_FUNC_WORK)
+	$(call stage,eco-func,$(ECO_FUNC_WORK)/stamps/synth $(ECO_FUNC_BASE)/5_2_route.odb flow/eco_func_patch.py flow/eco_func_names.tcl flow/eco_func.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
+	  mkdir -p $(ECO_FUNC_WORK)/patch && \
+	  ls $(ECO_FUNC_LIBS)/asap7sc7p5t_*_SS_*.lib* $(ECO_FUNC_LIBS)/fakeram*.lib | grep -E '_(LVT|SLVT)_|fakeram' > $(ECO_FUNC_WORK)/patch/liberty.txt && \
+	  for netlist in base:$(ECO_FUNC_BASE)/1_2_yosys.v new:$(ECO_FUNC_RESULTS)/1_2_yosys.v; do \
+	    yosys -q -p "$$(sed 's/^/read_liberty -lib /; s/$$/;/' $(ECO_FUNC_WORK)/patch/liberty.txt) read_verilog $${netlist#*:}; hierarchy -top gandera_ipr; write_json $(ECO_FUNC_WORK)/patch/$${netlist%%:*}.json" || exit 1; \
+	  done && \
+	  cp $(ECO_FUNC_BASE)/5_2_route.odb $(ECO_FUNC_RESULTS)/5_2_route_base.odb && \
+	  cp $(ECO_FUNC_BASE)/5_1_grt.sdc $(ECO_FUNC_BASE)/5_2_route_fix.spef $(ECO_FUNC_RESULTS)/ && \
+	  ECO_FUNC_NAMES_DB=$(ECO_FUNC_RESULTS)/5_2_route_base.odb ECO_FUNC_NAMES_DIR=$(ECO_FUNC_WORK)/patch \
+	    openroad -exit -no_init -threads 1 flow/eco_func_names.tcl && \
+	  python3 flow/eco_func_patch.py --old $(ECO_FUNC_WORK)/patch/base.json --new $(ECO_FUNC_WORK)/patch/new.json \
+	    --db-nets $(ECO_FUNC_WORK)/patch/nets.txt --db-insts $(ECO_FUNC_WORK)/patch/insts.txt \
+	    --liberty $(ECO_FUNC_WORK)/patch/liberty.txt --tcl $(ECO_FUNC_WORK)/patch/patch.tcl && \
+	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_2_eco_func \
+	    ECO_FUNC_DB=5_2_route_base.odb ECO_FUNC_SPEF=5_2_route_fix.spef \
+	    ECO_FUNC_PATCH=$(CURDIR)/$(ECO_FUNC_WORK)/patch/patch.tcl ECO_FUNC_EDGES=$(ECO_FUNC_EDGES) && \
+	  $(ECO_FUNC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+
 # Hand-off views: GDS, LEF abstract, netlist, SPEF, func and shift SDC as
 # sign-off reads them, pin order, and the timing model at SS and FF, each
 # corner in a session of its own
 HANDOFF ?= build/handoff
-handoff: final
-	$(call stage,handoff,$(STAMPS)/final flow/handoff.tcl flow/handoff_sdc.tcl constraints/gandera_ipr_func.sdc constraints/gandera_ipr_shift.sdc, \
-	  HANDOFF_MODE=func HANDOFF_CONSTRAINTS=$(CURDIR)/constraints $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_func && \
-	  HANDOFF_MODE=shift HANDOFF_CONSTRAINTS=$(CURDIR)/constraints $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_shift && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast && \
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl constraints/gandera_ipr_func.sdc constraints/gandera_ipr_shift.sdc
+
+# $(1) the flow command of the work folder, $(2) its results folder
+define handoff_views
+	HANDOFF_MODE=func HANDOFF_CONSTRAINTS=$(CURDIR)/constraints $(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_func && \
+	  HANDOFF_MODE=shift HANDOFF_CONSTRAINTS=$(CURDIR)/constraints $(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_shift && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast && \
 	  mkdir -p $(HANDOFF) && \
-	  cp $(RESULTS)/handoff/* $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/)
+	  cp $(2)/handoff/* $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(HANDOFF)/
+endef
+
+handoff: final
+	$(call stage,handoff,$(STAMPS)/final $(HANDOFF_INPUTS), \
+	  $(call handoff_views,$(ORFS),$(RESULTS)))
 
 # Sign-off, its figures written to runs/signoff.csv, then our own checks on
 # the final netlist
@@ -161,6 +210,17 @@ signoff: final
 	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(RESULTS)/6_final.odb \
 	  COUNT_DB=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# The same for the functional ECO's result: sign-off with its own
+# configuration, our own checks and the hand-off views, from
+# $(ECO_FUNC_RESULTS). It starts no flow stage.
+.PHONY: eco-func-signoff
+eco-func-signoff:
+	signoff run signoff/gandera_ipr_eco.toml -j $(NUM_CORES) --record; status=$$?; \
+	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(ECO_FUNC_RESULTS)/6_final.odb \
+	  COUNT_DB=$(ECO_FUNC_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_FUNC_RESULTS)/6_final.odb CLOCK_DB=$(ECO_FUNC_RESULTS)/6_final.odb || status=1; \
+	$(call handoff_views,$(ECO_FUNC_ORFS),$(ECO_FUNC_RESULTS)) || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
