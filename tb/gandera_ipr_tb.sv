@@ -106,7 +106,7 @@ module automatic gandera_ipr_tb;
     logic [95:0] data;
     bit picture_start;
     longint cycle;
-    longint low_edges;          // edges so far with rec_ready low
+    longint index;              // place among the rec beats received
   } received_beat_t;
 
   typedef struct {
@@ -137,7 +137,8 @@ module automatic gandera_ipr_tb;
     longint first_cycle;
     longint last_cycle;
     longint residual_cycle;     // last residual beat taken
-    longint first_low_edges;
+    longint residual_first;     // first residual beat taken
+    longint first_index;
     int gap_beat;               // first beat that left later than one cycle after the one before
     longint gap_cycles;
   } tu_info_t;
@@ -167,6 +168,7 @@ module automatic gandera_ipr_tb;
   int printed = 0;
   int beats_received = 0;
   int tus_checked = 0;
+  int tus_judged = 0;           // TUs under the consecutive-beat promise
   int directed_checked = 0;
   int resets_seen = 0;
   int commands_dropped = 0;
@@ -179,7 +181,8 @@ module automatic gandera_ipr_tb;
   longint last_activity = 0;
   longint last_cmd_transfer = 0;
   longint last_res_transfer = 0;
-  longint rec_low_edges = 0;
+  longint stall_index = -1;     // rec beat held at the last edge with rec_ready low
+  longint segment_first = 0;    // first rec beat after the last reset
   longint reset_edge = 0;       // cycle of the edge that first sampled rst_n low
   int resets_applied = -1;      // the power-on reset is 0
 
@@ -189,7 +192,7 @@ module automatic gandera_ipr_tb;
   // Every run holds the tile to the full reset timing, from E+2 to H+2
   bit strict_reset = 1;
 
-  // Beat gaps are judged only within a TU that rec_ready never held up
+  // Beat gaps are judged in the TUs that the consecutive-beat promise covers
   bit gap_check = 0;
 
   // First TU of each picture of the reset run's links-apart cases
@@ -279,7 +282,8 @@ module automatic gandera_ipr_tb;
     foreach (beats[j])
       if (beats[j].cycle > info.residual_cycle)
         info.residual_cycle = beats[j].cycle;
-    info.first_low_edges = 0;
+    info.residual_first = beats[0].cycle;
+    info.first_index = -1;
     info.gap_beat = -1;
     info.gap_cycles = 0;
     tu_done.push_back(info);
@@ -329,7 +333,7 @@ module automatic gandera_ipr_tb;
 
     if (want.beat == 0) begin
       tu_done[want.tu].first_cycle = got.cycle;
-      tu_done[want.tu].first_low_edges = got.low_edges;
+      tu_done[want.tu].first_index = got.index;
     end else if (got.cycle - info.last_cycle != 1 && info.gap_beat < 0) begin
       tu_done[want.tu].gap_beat = want.beat;
       tu_done[want.tu].gap_cycles = got.cycle - info.last_cycle;
@@ -394,14 +398,44 @@ module automatic gandera_ipr_tb;
     return (record >= apart_picture_first[32]) ? apart_picture_first[32] : apart_picture_first[0];
   endfunction
 
-  // With rec_ready high all through the TU and all its residuals in before its first beat left,
-  // the beats of one TU leave on consecutive cycles.
+  // Consecutive beats
+  // The prediction runs on while rec_ready is low, so a held beat can open gaps up to the TU after
+  // next. A TU is judged when no rec beat was held from the second-last beat of the TU two before it
+  // (or the first beat after a reset) to its own last beat, its residual beats were all taken
+  // RESIDUAL_LEAD cycles before its first beat left, and the next TU's first residual beat came as
+  // early or not before its last beat left.
+  localparam int RESIDUAL_LEAD = 7;
+
   function void check_consecutive(int tu, received_beat_t last);
     tu_info_t info;
+    longint window;
+    longint next_residual;
     info = tu_done[tu];
-    if (!gap_check || info.gap_beat < 0 || last.low_edges != info.first_low_edges || info.residual_cycle >= info.first_cycle)
+    if (!gap_check)
       return;
-    fail($sformatf("gap inside a TU: TU %0d command %s, %0dx%0d, beat %0d left %0d cycles after beat %0d, with rec_ready high and every residual beat taken by cycle %0d (first beat at cycle %0d)",
+
+    window = info.first_index;
+    if (tu > 0 && tu_done[tu - 1].first_index >= segment_first)
+      window = tu_done[tu - 1].first_index - 2;
+    if (window < segment_first)
+      window = segment_first;
+    if (stall_index >= window)
+      return;
+
+    next_residual = -1;
+    if (tu + 1 < tu_done.size())
+      next_residual = tu_done[tu + 1].residual_first;
+    else if (kept_residuals.size() > 0)
+      next_residual = kept_residuals[0].cycle;
+    if (info.first_cycle - info.residual_cycle < RESIDUAL_LEAD)
+      return;
+    if (next_residual >= 0 && next_residual > info.first_cycle - RESIDUAL_LEAD && next_residual < last.cycle)
+      return;
+    tus_judged++;
+    if (info.gap_beat < 0)
+      return;
+
+    fail($sformatf("gap inside a TU: TU %0d command %s, %0dx%0d, beat %0d left %0d cycles after beat %0d, with no rec beat held since the second-last beat of the TU two before, every residual beat taken by cycle %0d and the first beat at cycle %0d",
                    tu, hex64(info.command), info.size, info.size, info.gap_beat, info.gap_cycles, info.gap_beat - 1,
                    info.residual_cycle, info.first_cycle));
   endfunction
@@ -607,6 +641,8 @@ module automatic gandera_ipr_tb;
     cfg_now.strong_smoothing = 0;
     cfg_now.act_enable = 0;
     cfg_now.dpcm_enable = 0;
+    stall_index = -1;
+    segment_first = beats_received;
     acted = 1;
   endfunction
 
@@ -728,8 +764,8 @@ module automatic gandera_ipr_tb;
       last_cmd_transfer = cycle;
     if (res_taken)
       last_res_transfer = cycle;
-    if (!last_rec_ready)
-      rec_low_edges++;
+    if (last_rec_valid && !last_rec_ready)
+      stall_index = beats_received;
 
     // Nothing is transferred at an edge in reset, and the checks above fail any such transfer.
     // The bench still moves past it, as the neighbours do.
@@ -738,7 +774,7 @@ module automatic gandera_ipr_tb;
       beat.data = last_rec_data;
       beat.picture_start = last_rec_start;
       beat.cycle = cycle;
-      beat.low_edges = rec_low_edges;
+      beat.index = beats_received;
       beats_received++;
       if (first_after_reset && !in_reset) begin
         if (!last_rec_start)
@@ -1295,7 +1331,6 @@ module automatic gandera_ipr_tb;
     // The cases below have both links offered in every cycle and rec_ready high
     res_gap_pct = 0;
     rec_stall_pct = 0;
-    gap_check = 1;
 
     // Short resets in the middle of a picture, 1 to 8 cycles low
     for (int length = 1; length <= 8; length++) begin
@@ -2135,6 +2170,7 @@ module automatic gandera_ipr_tb;
       end
       "reset": begin
         build_reset();
+        gap_check = 1;
         res_gap_pct = 5;
         rec_stall_pct = 5;
       end
@@ -2231,6 +2267,7 @@ module automatic gandera_ipr_tb;
 
     $display("cycles %0d, TUs checked %0d, rec beats %0d, directed samples %0d, resets %0d, commands dropped %0d, residual beats dropped %0d",
              cycle, tus_checked, beats_received, directed_checked, resets_seen, commands_dropped, residual_beats_dropped);
+    $display("consecutive beats judged in %0d TUs", tus_judged);
     if (test_name == "reset") begin
       $display("restarts: %0d with equal numbers, %0d with residuals ahead, %0d with residuals behind, %0d picture starts without configuration",
                restarts[0], restarts[1], restarts[2], starts_without_config);
