@@ -336,8 +336,12 @@ the second reads no sample of the first leave 256 cycles apart (first beat to
 first beat). A 4x4 TU that reads the edge of the 4x4 TU before it leaves at
 most 14 cycles after that TU's first beat.
 
-As built, with ``rec_ready`` high and the TU's residuals in, the beats of
-one TU leave on consecutive cycles. The other figures are the worst that
+As built, the beats of one TU leave on consecutive cycles when no beat waits
+for ``rec_ready`` from the second-last beat of the TU two before it to the
+TU's own last beat, every residual beat of the TU is taken at least 7 cycles
+before its first beat leaves, and the first residual beat of the next TU is
+taken as early or only once the TU's last beat has left.
+The other figures are the worst that
 the pair sweep (``make pairs``) finds. It covers every pair of luma and
 chroma modes of both TUs for two independent 32x32 TUs in the middle of a
 CTU row, and samples the other cases.

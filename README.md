@@ -98,11 +98,11 @@ throughput figures are from the RTL and bench at the head.
   can leave the links more than 7 pictures apart when the pictures are
   small, and the tile then pairs pictures 16 apart. The interface document
   states it; the tile does not prevent it.
-* After an output stall inside a TU the residual path can drop `rsd_valid`
-  for about three cycles, where the head beat went into the word register
-  (28 such cycles in the `stall` run). The interface promises consecutive
-  beats only while `rec_ready` stays high, and the bench judges only TUs
-  that no stall touched.
+* Beats inside a TU can still leave up to 6 cycles apart when an output
+  stall let the prediction run ahead of the TU two before, or when residual
+  beats come less than 7 cycles ahead and take up to 10 cycles through the
+  buffers, so the interface promises consecutive beats only under the
+  conditions in its Throughput section.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
 * Margins are thin: on final-12 setup +10.6 ps at SS, hold +7.1 ps at FF,
