@@ -35,26 +35,25 @@ the reset before each of its worst pairs.
 In every run the beats of a TU must leave on consecutive cycles whenever
 the interface document promises it (Throughput), which the bench decides
 from the ports alone. The prediction does not wait for ``rec_ready``, and a
-TU starts predicting once the TU two before it has paired its last beat at
-the reconstruction stage. The output and skid registers there hold two
-beats, so from the second-last beat of a TU on, the TU after next can be
+TU can start predicting as soon as the TU two before it has paired its last
+beat at the reconstruction stage. The output and skid registers there hold
+two beats, so from the second-last beat of a TU on, the TU after next can be
 predicting while the TU between them waits at the output. The later strips
 of that TU then wait for the bank reads of the TU between, and once
 released they take about 20 cycles to reach the output queue, more than the
 beats left to cover them. In the runs this gave up to 5 empty cycles at
 beat 8 of an 8x8 that follows an 8x8, and at beat 32 of a 32x32 that
-follows a 16x16. A stall on an earlier beat keeps the TU after next from
-starting until the TU two before it has paired its last beat, and the TUs
-then run as without a stall. A residual beat that finds older beats
-waiting, as after a stall or a late prediction, goes through the gather and
-word registers and a buffer and reaches the rec port up to 10 cycles after
-it is taken, against 4 on the direct path. A TU has at least 4 beats, so
-residual beats taken 7 cycles before its first beat are in time. A lone
-beat in the gather register moves into the word register when the next
-beat arrives, so the first residual beat of the next TU must not arrive
-while the TU leaves. Seeds 1 to 60 of ``random`` and ``stall`` and 1 to 30
-of ``overlap`` and ``config`` judge about 20,600 TUs this way and find no
-gap.
+follows a 16x16. A stall on an earlier beat of a TU is over before the TU
+after next can start, and from then on the TUs run as they would without a
+stall. A residual beat that finds older beats waiting, as after a stall or
+a late prediction, goes through the gather and word registers and a buffer
+and reaches the rec port up to 10 cycles after it is taken, against 4 on
+the direct path. A TU has at least 4 beats, so residual beats taken 7
+cycles before its first beat are in time. A lone beat in the gather
+register moves into the word register when the next beat arrives, so the
+first residual beat of the next TU must not arrive while the TU leaves.
+Seeds 1 to 60 of ``random`` and ``stall`` and 1 to 30 of ``overlap`` and
+``config`` judge about 20,600 TUs this way and find no gap.
 
 The bench tracks the true picture number of every command and residual
 beat that the tile takes, so it predicts the restart after a reset from the
