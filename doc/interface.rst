@@ -345,10 +345,11 @@ for ``rec_ready`` from the second-last beat of the TU two before it to the
 TU's own last beat, every residual beat of the TU is taken at least 7 cycles
 before its first beat leaves, and the first residual beat of the next TU is
 taken as early or only once the TU's last beat has left.
-The other figures are the worst that
-the pair sweep (``make pairs``) finds. It covers every pair of luma and
-chroma modes of both TUs for two independent 32x32 TUs in the middle of a
-CTU row, and samples the other cases.
+
+The other figures are the worst that the pair sweep (``make pairs``) finds.
+It covers every pair of luma and chroma modes of both TUs for two
+independent 32x32 TUs in the middle of a CTU row, and samples the other
+cases.
 
 ============================================ ======= ===============================
 Case                                         Cycles  Worst pair

@@ -409,6 +409,20 @@ TT on final-11) and two residual-buffer capture leaves about 32 um, and the
 second put 10 buffers in front of the leaves of ``u_residual_path``'s port
 gate, whose registers were 51.8 ps early at SS on final-11.
 
+A change to the RTL after layout reaches the routed database as a functional
+ECO (``make eco-func``). The head's RTL is synthesised in a work folder of
+its own, and ``flow/eco_func_patch.py`` compares that netlist with the one
+the database was built from by simulating both on the same random register
+and input values. Synthesis maps even unchanged modules differently once any
+RTL changes, so only a comparison by function finds the few pins that
+matter. For the restart rule of the interface document it found 70 register
+and clock-gate pins whose function changed (the decoder's ready, state,
+picture lead, queue and descriptor counts, and the residual path's ready,
+state, port and sync-id gates and the counters that a dropped picture
+clears), rebuilt their cones from 297 new cells down to nets the database
+already had, and removed five registers with their scan hops. Sign-off
+proves the result against the new synthesis and the RTL.
+
 The repair after the tree mends setup first, with the platform's cells,
 and then hold with the ``HB`` delay cells freed as well, which the
 platform's pattern for weak cells bars from the rest of the flow. Without

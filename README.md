@@ -96,15 +96,11 @@ throughput figures are from the RTL and bench at the head.
   last residual beat at the port to the first beat of the next TU that reads
   its edge takes 34, 53, 82 and 134 cycles for 4x4 to 32x32 against 10. The
   cell count is nearly three times the estimate.
-* A second reset before the first picture-number comparison after a reset
-  can leave the links more than 7 pictures apart when the pictures are
-  small, and the tile then pairs pictures 16 apart. The interface document
-  states it; the tile does not prevent it.
-* Beats inside a TU can still leave up to 6 cycles apart when an output
-  stall let the prediction run ahead of the TU two before, or when residual
-  beats come less than 7 cycles ahead and take up to 10 cycles through the
-  buffers, so the interface promises consecutive beats only under the
-  conditions in its Throughput section.
+* Consecutive beats inside a TU are promised only under the interface's
+  Throughput conditions: an output stall lets the TU after next start
+  predicting early and wait on the bank reads (up to 6 empty cycles), and
+  residual beats taken under 7 cycles ahead can take up to 10 through the
+  buffers.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
 * Margins are thin: on final-12 setup +10.6 ps at SS, hold +7.1 ps at FF,
