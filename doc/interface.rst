@@ -293,7 +293,9 @@ at most one packet and one beat in every three edges. Configuration packets
 are applied, and TU commands and residual beats without a picture start are
 discarded. A picture start is held on its link with the ready low. Once
 both links hold one, and every packet before the command link's has been
-decoded, the tile compares the numbers.
+decoded, the tile compares the numbers. Since neither start is taken before
+both are offered, neither link may wait for a transfer on the other before
+it offers its next picture start.
 
 * When the numbers are equal and a configuration packet has been taken since
   the reset, both links start on that picture.

@@ -96,6 +96,15 @@ throughput figures are from the RTL and bench at the head.
   last residual beat at the port to the first beat of the next TU that reads
   its edge takes 34, 53, 82 and 134 cycles for 4x4 to 32x32 against 10. The
   cell count is nearly three times the estimate.
+* After a reset the tile discards at most one beat in three cycles until
+  the links are started, so dropping whole 64x64 pictures to realign takes
+  about 3,000 cycles a picture. The reset run's scenarios assume a quicker
+  restart at seeds other than its own: of seeds 1 to 10, seeds 2, 4, 5, 6, 8
+  and 10 fail (a scenario's link holds or the next reset come before the
+  restart), and on the RTL of 95aa625 seeds 4, 5, 6, 8 and 10 fail as well
+  (the stream runs out). Discarding at full rate once the comparison has
+  been made would keep the links within reach of the 4-bit numbers, but it
+  is not built.
 * Consecutive beats inside a TU are promised only under the interface's
   Throughput conditions: an output stall lets the TU after next start
   predicting early and wait on the bank reads (up to 6 empty cycles), and
