@@ -57,7 +57,7 @@ throughput figures are from the RTL and bench at the head.
 | 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 385 in a picture exactly 32 wide with strong smoothing on (modes 0/0 at (0,32), then 0/34 at (0,64); 374 with smoothing off, since the second TU's fill then has no first pass for the smoothing decision), the worst of 20,592 cases there over the modes, configuration bits and TU flags; 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements and settings); 256 only where both arrays fit in a reference file | `make pairs` at 451485f (`runs/pairs-2.rst`), `make pairs PAIRS_CASES=tests/cases/pairs_w32_worst.txt` and the bench workload, head RTL |
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds | `make pairs` and the bench workload, head RTL |
 | Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
-| No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | low from E+2 through H+1, readies high again at H+2, in every bench run | bench at the head |
+| No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | `rec_valid` low from E+2 through H+1 and the readies through H+2; until the links are started an item is taken only two edges after it was seen with its ready low, and a picture start only where the other link offers one; in every bench run | bench at the head |
 | Cells | about 48,000 (planned 96,000) | 131,735 synthesized, 143,334 placed at the end without taps and fill | final-12, `make cells` |
 | Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | final-12, floorplan check |
 | Scan | 16 balanced chains | 16 chains of 1,100 and 1,101 flops; the shift simulation flushes every chain of the final netlist | final-12, scan check |
@@ -160,6 +160,8 @@ swap together (final-5).
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, the func and shift SDC as sign-off reads them, pin order, and timing models at SS and FF |
 | `make pairs` | the interval and latency sweep over TU pairs, every pair of modes in mid-row and the configuration bits and TU flags at width 32 (`tests/pairs`, about 17 minutes at 5 jobs); `PAIRS_QUICK=1` runs a sample of 9,388 cases, `tests/cases/pairs_w32_worst.txt` as `PAIRS_CASES` reruns the slowest width-32 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
+| `make eco-func` | the head's RTL as a functional ECO on the routed database in `build/flow` (`ECO_FUNC_BASE`): synthesis in `build/eco_func`, the patch by function (`flow/eco_func_patch.py`), the edits, repair and route (`flow/eco_func.tcl`), buffers in front of the new cells on long nets (`flow/eco_func_split.tcl`), fill, final report and GDS; `runs/final-13.rst` |
+| `make eco-func-signoff` | the sign-off command with `signoff/gandera_ipr_eco.toml` on the ECO's result, our own checks and the hand-off views from it; starts no flow stage |
 
 From an empty build the stages took 9 minutes for synthesis, 6 for the
 floorplan, 43 for placement, 30 for the tree and 35 for global routing on
