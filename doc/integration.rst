@@ -68,7 +68,8 @@ their reference pin. The timing models come from the func file without the
 driving cell, since the chip drives the ports itself, and each is written
 in a session with one corner loaded.
 
-The views on record are final-12's (``runs/final-12.rst``), written by
+The views on record are final-12's (``runs/final-12.rst``), the layout of the
+RTL before the restart rule of the interface document, written by
 ``make handoff`` within ``make signoff`` at commit fa2b8f7 from the head
 RTL's routed database after the fix ECO and the clock swap. That layout
 passes every sign-off check; only the specification's throughput goals are

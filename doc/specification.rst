@@ -420,8 +420,14 @@ and clock-gate pins whose function changed (the decoder's ready, state,
 picture lead, queue and descriptor counts, and the residual path's ready,
 state, port and sync-id gates and the counters that a dropped picture
 clears), rebuilt their cones from 297 new cells down to nets the database
-already had, and removed five registers with their scan hops. Sign-off
-proves the result against the new synthesis and the RTL.
+already had, and removed five registers with their scan hops. Sign-off's
+``equiv`` and ``rtl`` checks compare the result with the new synthesis and
+the RTL. On final-13 ``equiv`` found three registers still different: a
+function that differs only under rare conditions (a dropped picture) looks
+the same on random values, so the patch's choices must be proved as well. A net the patch reuses can be the root of a buffered tree: on
+final-13 30 new cells joined the unit resets' root net, whose routed wire
+then cost 160.69 ps of setup, so ``flow/eco_func_split.tcl`` puts new pins
+on long nets behind buffers of their own.
 
 The repair after the tree mends setup first, with the platform's cells,
 and then hold with the ``HB`` delay cells freed as well, which the

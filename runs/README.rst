@@ -159,6 +159,16 @@ final-12   c5bce34, grt-10's        +10.6     0         +7.1 at   0             
                     sign-off OPEN                                                pass
                     (only the
                     goals open)
+final-13   ec60898, final-12's      -160.7    -1,085    +9.06     0              0 router 143,322   293.2 x 195.5 um
+           d892d6d  routed          (final    (final    (ECO      (incremental)  markers  (patch)
+           (head    database, the   report)   report)   session,                          
+           RTL)     functional ECO                      before                            
+                    of the restart                      routing)                          
+                    rule, GDS; its                                                        
+                    split step not
+                    routed; equiv
+                    fails on 3
+                    registers
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -233,3 +243,7 @@ Records:
 * ``final-12.rst``: grt-10's routed database through the fix ECO with the
   clock edits and the clock swap: the dry runs that set the edits, the
   route, both sign-off runs (the second OPEN, only the goals open)
+* ``final-13.rst``: the head RTL's restart rule as a functional ECO on
+  final-12's routed database: the patch by function, its route, the reset
+  tree that the patch slowed (-160.7 ps), and the split step whose route
+  was stopped

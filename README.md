@@ -10,39 +10,42 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-12, the head RTL after the fix ECO, M3 to M7](runs/images/final-12.png)
+![Routed layout of final-13, the head RTL as a functional ECO on final-12, M3 to M7](runs/images/final-13.png)
 
-The design is **not signed off**: its last sign-off run (final-12,
-`runs/final-12.rst`) gives `SIGNOFF OPEN gandera_ipr (not signed off): 27
-passed; open: goals`. Every check passes on the layout; the specification's
-two throughput goals stay open (385 and 33 cycles against 256 and 14), as
-they are a matter of the RTL's architecture.
+The design is **not signed off**. The head's RTL (last changed at e00baf4)
+takes no picture start on either link after a reset until it has compared
+the picture numbers, so resets before that comparison no longer move the
+links apart. Its layout, final-13 (`runs/final-13.rst`), is that change as
+a functional ECO (`make eco-func`) on final-12's routed database: 70 pins
+driven anew, 297 cells added, 309 swept and 5 registers removed, routed
+with no marker. It is **not closed**: the patch hung 30 new cells on the
+root of the reset tree, and the flow's final report reads setup -160.69 ps
+at SS. The step that buffers them (`flow/eco_func_split.tcl`) is committed,
+but its route was stopped unfinished. A partial sign-off run on final-13
+also fails `equiv`: three registers (`u_cmd_decoder.state[0]`,
+`u_residual_path.from_gather`, `u_residual_path.read_in_flight`) differ from
+the new synthesis, because the patch chose what to rebuild by random
+simulation, which cannot tell apart logic that differs only when the
+restart's rare conditions hold. The head RTL has therefore no correct
+layout yet.
 
-The RTL at the head (last changed at 95aa625) mends four faults found after
-final-10: a top-of-row TU that could wait for ever for a corner sample, a
-reset with one link 8 or more pictures ahead that paired the wrong
-pictures, link readies and `rec_valid` that still took a transfer at the
-first edge in reset, and a one-cycle gap inside a TU. grt-10
-(`runs/grt-10.rst`) took that RTL from an empty build to a routed database
-with no marker. final-12 took that database through the fix ECO, the
-flow's default, with clock edits that final-11's sign-off called for (a
-leaf buffer 89.5 um from its 12 registers moved to them, buffers in front
-of the early leaves of the residual port gate, commit c5bce34), then, after
-a first sign-off whose only failure was five clock pins at 60.655 ps
-against 60 at TT, four clock leaf drivers made SLVT on the routed result
-(`flow/eco_clock_swap.tcl`, commit fa2b8f7), and `make signoff` again.
-Setup is +10.6 ps and hold +15.8 ps at SS and +7.1 ps at FF; the hand-off
-views come from this database. final-11 (`runs/final-11.rst`), the same
-routed database through the swap ECO alone, failed clocks, electrical and
-routing; the scripts it ran are the same files at commit 70297ce with
-`ECO=swap`.
+The last full sign-off run is final-12 (`runs/final-12.rst`), on the RTL of
+95aa625, before the restart change: `SIGNOFF OPEN gandera_ipr (not signed
+off): 27 passed; open: goals`. Every check passed on that layout; the
+specification's two throughput goals stay open (385 and 33 cycles against
+256 and 14), as they are a matter of the RTL's architecture. final-12 took
+grt-10's routed database (`runs/grt-10.rst`) through the fix ECO with clock
+edits (commit c5bce34) and a clock swap (`flow/eco_clock_swap.tcl`, commit
+fa2b8f7); setup was +10.6 ps and hold +15.8 ps at SS and +7.1 ps at FF, and
+the hand-off views in `build/handoff` come from it.
 
 ## Targets and results
 
-Each row names its run. final-12 is the head RTL's layout (grt-10's routed
-database after the fix ECO and the clock swap, commits c5bce34 and fa2b8f7,
-figures from `make signoff` at fa2b8f7). The bench, coverage, mutant and
-throughput figures are from the RTL and bench at the head.
+Each row names its run. final-12 is the layout of the RTL of 95aa625
+(grt-10's routed database after the fix ECO and the clock swap, commits
+c5bce34 and fa2b8f7, figures from `make signoff` at fa2b8f7); final-13 is
+the head RTL's, not closed. The bench, coverage, mutant and throughput
+figures are from the RTL and bench at the head.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -76,8 +79,20 @@ throughput figures are from the RTL and bench at the head.
 
 ## What is open
 
+* The head RTL's layout (final-13) misses setup by 160.69 ps at SS in the
+  flow's final report, on the reset tree that the functional ECO loaded.
+  `flow/eco_func_split.tcl` buffers those loads, but its route (six
+  buffers, 12 nets) converged slowly (1,636 and then 1,474 markers in its
+  first two rounds, about 35 min each) and was stopped; `make eco-func` has
+  therefore not run to its end as committed. A cleaner patch would connect
+  new cells to the nearest net of the same function in a buffered tree
+  rather than to its root. final-13 also fails sign-off's `equiv` on three
+  registers that the patch's random simulation judged unchanged or matched
+  wrongly (`runs/final-13.rst`); each match must be proved, or the values
+  weighted towards the restart's conditions. The full sign-off of final-13
+  has not run, and the head RTL has no correct layout.
 * Sign-off: the specification's throughput goals (below) are open, so the
-  verdict is OPEN, not PASS. Every other check passes on final-12.
+  verdict is OPEN, not PASS, on final-12, where every other check passed.
 * No clean `make signoff` from an empty build has run with the head's
   flow. grt-10 and final-12 came from an empty build stage by stage: 1 h 53
   min to global routing at 10 threads, 2 h 6 min of detailed routing at
