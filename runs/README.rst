@@ -159,7 +159,7 @@ final-12   c5bce34, grt-10's        +10.6     0         +7.1 at   0             
                     sign-off OPEN                                                pass
                     (only the
                     goals open)
-final-13   ec60898, final-12's      -160.7    -1,085    +9.06     0              0 router 143,322   293.2 x 195.5 um
+final-13   ec60898, final-12's      -160.7    -1.085    +9.06     0              0 router 143,322   293.2 x 195.5 um
            d892d6d  routed          (final    (final    (ECO      (incremental)  markers  (patch)
            (head    database, the   report)   report)   session,                          
            RTL)     functional ECO                      before                            

@@ -59,7 +59,7 @@ The reset tree
 --------------
 
 The flow's final report on that result read setup -160.69 ps and TNS
--1,085 ns at SS, where final-12 read +10.58 ps. The worst path ran from
+-1.085 ns at SS, where final-12 read +10.58 ps. The worst path ran from
 ``rst_recon_n`` through its inverter onto ``rst_decoder_n`` (the five unit
 resets are one register after synthesis) with 569 ps of slew at the far
 loads and 184.7 ps of wire to the first one. The patch had connected 30
@@ -85,7 +85,7 @@ Sign-off
 
 ``make eco-func-signoff`` was started on final-13 and stopped once the
 final report showed the reset tree. A partial run on the same database,
-``signoff run signoff/gandera_ipr_eco.toml --only equiv,slack,clocks,routing``,
+``signoff run signoff/gandera_ipr_eco.toml --only equiv,slack,clocks,routing -j 12``,
 fails ``equiv``: ``3 of 17608 registers' next states differ from the
 synthesised netlist: u_cmd_decoder.state[0], u_residual_path.from_gather,
 u_residual_path.read_in_flight``. The patch rebuilt ``read_in_flight`` and
@@ -96,12 +96,18 @@ every term of it true) has the same values on all 16,384 random
 assignments, and the patch reused the old net or judged the register
 unchanged. The patch needs each match and each register judged unchanged
 proved, or the random values weighted so that the restart's conditions
-come true often; neither is built. SLACK_LINE
+come true often; neither is built. ``slack`` fails setup in func at SS
+alone: ``-0.16069 ns (at least 0), rst_recon_n$_DFF_P_/QN to
+u_tu_sequencer/u_line_buffer/u_line_buf[2]/read_issued$_SDFF_PN0_/D; 24 of
+36632 endpoints miss, by 1.085 ns in all``; the other 35 items (hold at
+every corner, the other corners, shift) pass. The ``clocks`` and
+``routing`` checks had not ended after 21 min and the run was stopped, so
+they are not judged.
 
 ============================ ====================== ======================
 Figure                       final-12 (RTL 95aa625) final-13 (head RTL)
 ============================ ====================== ======================
-Setup at SS (flow report)    +10.58 ps              -160.69 ps, TNS -1,085 ns
+Setup at SS (flow report)    +10.58 ps              -160.69 ps, TNS -1.085 ns
 Cells added, swept, removed                         297, 309, 5 registers
 Nets routed again                                   556 (27,401 with edges)
 Detailed-route markers       0                      0
