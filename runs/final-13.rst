@@ -5,7 +5,8 @@ final-13 takes the RTL at e00baf4, where the tile takes no picture start on
 either link after a reset until it has compared the picture numbers, into
 final-12's routed database (grt-10's routing after the fix ECO and the
 clock swap, RTL of 95aa625) without a new run: ``make eco-func
-NUM_CORES=14`` synthesises the head's RTL in ``build/eco_func``, patches the
+NUM_CORES=14 ECO_FUNC_EDGES=1`` at ec60898 (before the split step was
+added) synthesises the head's RTL in ``build/eco_func``, patches the
 routed database and finishes it there, and ``make eco-func-signoff
 NUM_CORES=14`` signs it off with ``signoff/gandera_ipr_eco.toml``.
 
