@@ -148,10 +148,9 @@ final: eco
 # (ECO_FUNC_BASE, by default this build's, final-12's at the RTL of 95aa625).
 # flow/eco_func_patch.py finds the register, clock-gate and output pins
 # whose function changed and the cells that drive them anew, and
-# flow/eco_func.tcl makes the edits, repairs and routes the changed nets,
-# flow/eco_func_split.tcl puts buffers in front of the new cells on long nets
-# (the root of the reset tree); the
-# fill, final report and GDS follow in the work folder. Sign-off of the
+# flow/eco_func.tcl makes the edits, moves new reads of a buffer tree's root
+# (the unit resets) to the tree's nearest net, repairs and routes the changed
+# nets; the fill, final report and GDS follow in the work folder. Sign-off of the
 # result is signoff/gandera_ipr_eco.toml. On a database built from the head's
 # own RTL the patch is empty.
 ECO_FUNC_WORK ?= build/eco_func
@@ -161,7 +160,7 @@ ECO_FUNC_RESULTS := $(ECO_FUNC_WORK)/results/asap7/gandera_ipr/base
 # router stopped 19 min into its first round on a scan enable pin that no edit
 # touched (DRT-1231), as on final-9
 ECO_FUNC_EDGES ?= 1
-# The split step's router stopped on this scan enable net's pin at
+# The router stopped twice on this scan enable net's pin at
 # u_residual_path/g_dpcm[2].g_column[5].sums[2][2] (DRT-1231) unless its
 # wires were removed first
 ECO_FUNC_REROUTE_NETS ?= net17104
@@ -171,7 +170,7 @@ ECO_FUNC_ORFS = $(call orfs_in,$(ECO_FUNC_WORK))
 .PHONY: eco-func
 eco-func:
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(ECO_FUNC_WORK)
-	$(call stage,eco-func,$(ECO_FUNC_WORK)/stamps/synth $(ECO_FUNC_BASE)/5_2_route.odb flow/eco_func_patch.py flow/eco_func_names.tcl flow/eco_func.tcl flow/eco_func_split.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
+	$(call stage,eco-func,$(ECO_FUNC_WORK)/stamps/synth $(ECO_FUNC_BASE)/5_2_route.odb flow/eco_func_patch.py flow/eco_func_names.tcl flow/eco_func.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
 	  mkdir -p $(ECO_FUNC_WORK)/patch && \
 	  ls $(ECO_FUNC_LIBS)/asap7sc7p5t_*_SS_*.lib* $(ECO_FUNC_LIBS)/fakeram*.lib | grep -E '_(LVT|SLVT)_|fakeram' > $(ECO_FUNC_WORK)/patch/liberty.txt && \
 	  for netlist in base:$(ECO_FUNC_BASE)/1_2_yosys.v new:$(ECO_FUNC_RESULTS)/1_2_yosys.v; do \
@@ -186,10 +185,23 @@ eco-func:
 	    --liberty $(ECO_FUNC_WORK)/patch/liberty.txt --tcl $(ECO_FUNC_WORK)/patch/patch.tcl && \
 	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_2_eco_func \
 	    ECO_FUNC_DB=5_2_route_base.odb ECO_FUNC_SPEF=5_2_route_fix.spef \
-	    ECO_FUNC_PATCH=$(CURDIR)/$(ECO_FUNC_WORK)/patch/patch.tcl ECO_FUNC_EDGES=$(ECO_FUNC_EDGES) && \
-	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func_split.tcl RUN_LOG_NAME_STEM=5_2_eco_func_split ECO_FUNC_EDGES=0 \
+	    ECO_FUNC_PATCH=$(CURDIR)/$(ECO_FUNC_WORK)/patch/patch.tcl ECO_FUNC_EDGES=$(ECO_FUNC_EDGES) \
 	    ECO_FUNC_REROUTE_NETS='$(ECO_FUNC_REROUTE_NETS)' && \
 	  $(ECO_FUNC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+
+# The patch's prover: pairs that agree on the random values but differ must
+# not be proven equal, and equal pairs in other forms must be
+.PHONY: eco-prove-test eco-prove-bad
+eco-prove-test:
+	python3 tests/eco/prove_test.py
+
+# The same pairs judged by the random values alone must fail
+eco-prove-bad:
+	@if python3 tests/eco/prove_test.py --random; then \
+	  echo "eco-prove-bad: the check passed a bad input"; exit 1; \
+	else \
+	  echo "eco-prove-bad: the check failed as it should"; \
+	fi
 
 # Hand-off views: GDS, LEF abstract, netlist, SPEF, func and shift SDC as
 # sign-off reads them, pin order, and the timing model at SS and FF, each

@@ -6,14 +6,15 @@
 # new cells with their nets, the register, clock-gate and macro pins that
 # they drive, and the registers that only the old netlist has. Here the
 # edits are made, the removed registers leave their scan chains, the logic
-# left without loads is swept, and the new cells are placed at the centre
-# of the cells they meet and legalised with the rest locked. Setup and hold
+# left without loads is swept, the new cells are placed at the centre of the
+# cells they meet, a new read of a buffer tree's root moves to the tree's
+# nearest net, and the new cells are legalised with the rest locked. Setup and hold
 # are then repaired on the routed parasitics (new nets carry their pin
 # loads only), and the changed nets are routed again as in flow/eco_fix.tcl.
 #
 # ECO_FUNC_DB names the routed database to start from (in RESULTS_DIR), and
 # the parasitics of its wires are ECO_FUNC_SPEF. ECO_FUNC_DRY=1 stops before
-# routing.
+# detailed routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -262,11 +263,38 @@ foreach pass {1 2 3} {
     set sx 0
     set sy 0
     set count 0
+    # Nets of more than 12 pins (resets, selects) anchor a cell only if no other does
+    set wide {}
+    set narrow {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
+      if {[llength [$net getITerms]] > 12} {
+        lappend wide $net
+      } else {
+        lappend narrow $net
+      }
+    }
+    set nets $narrow
+    if {[llength $narrow] == 0} {
+      set nets $wide
+    } else {
+      set anchors 0
+      foreach net $narrow {
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell ne $inst && ([dict exists $old_insts [$cell getName]] || ($pass > 1 && [dict exists $anchored [$cell getName]]))} {
+            incr anchors
+          }
+        }
+      }
+      if {$anchors == 0} {
+        set nets [concat $narrow $wide]
+      }
+    }
+    foreach net $nets {
       foreach other [$net getITerms] {
         set cell [$other getInst]
         if {$cell eq $inst} {
@@ -294,6 +322,138 @@ foreach inst $fresh {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     error "eco_func: [$inst getName] meets no placed cell"
   }
+}
+
+# Reads of a buffer tree
+# The patch connects a new cell to the net that the old netlist names, which
+# for the unit resets that synchronous-reset registers read is the root of a
+# tree of buffers: on final-12's database 30 new cells joined rst_decoder_n
+# there, its wire grew to 54 pins over 210 um, and setup missed by 160.7 ps
+# at SS. A new cell's input on a net that drives BUFx cells reads instead the
+# net of that tree (the same function) that has an old pin nearest to it.
+proc eco_func_tree {net} {
+  set tree [list $net]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    foreach iterm [[lindex $tree $i] getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUFx} [[$cell getMaster] getName]]
+          || [string match eco_func_* [$cell getName]]} {
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set moved 0
+set tree_reads {}
+foreach inst $fresh {
+  lassign [eco_func_centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [string match eco_func_* [$net getName]]} {
+      continue
+    }
+    set tree [eco_func_tree $net]
+    if {[llength $tree] < 2} {
+      continue
+    }
+    set best $net
+    set best_distance -1
+    foreach candidate $tree {
+      foreach other [$candidate getITerms] {
+        set cell [$other getInst]
+        if {![dict exists $old_insts [$cell getName]]} {
+          continue
+        }
+        lassign [eco_func_centre $cell] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts "eco_func: [$inst getName]/[[$iterm getMTerm] getName] reads [$best getName] of the tree of [$net getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+    }
+    dict lappend tree_reads [$best getName] $iterm
+  }
+}
+puts "eco_func: $moved new pins moved to a nearer net of their buffer tree"
+
+# A tree net whose loads grow by more than a fifth gets a buffer of the same
+# flavour as much stronger as its loads grew, where a BUFx cell of the tree
+# drives it: on final-12's database 22 new pins chose net16720, which a
+# BUFx3 drove to 34 loads, and the reset paths through the tree were the
+# block's worst. Where another cell drives it and more than four new pins
+# read it, they move behind a BUFx4 of their own at their centre.
+set tree_buffers 0
+foreach name [dict keys $tree_reads] {
+  set iterms [dict get $tree_reads $name]
+  set net [$block findNet $name]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  set old_loads [expr {$loads - [llength $iterms]}]
+  if {$driver ne "" && ![string match eco_func_* [$driver getName]]
+      && [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> drive flavour]} {
+    if {[llength $iterms] < 3 || ($old_loads > 0 && $loads <= 1.2 * $old_loads)} {
+      continue
+    }
+    set target [expr {$old_loads > 0 ? double($drive) * $loads / $old_loads : 24}]
+    set size 24
+    foreach candidate {2 3 4 5 6f 8 10 12 16f 24} {
+      if {[string trimright $candidate f] >= $target} {
+        set size $candidate
+        break
+      }
+    }
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+    if {$master ne "NULL" && [$master getName] ne [[$driver getMaster] getName]} {
+      puts "eco_func: [$driver getName] from [[$driver getMaster] getName] to [$master getName], $old_loads loads and [llength $iterms] new on $name"
+      $driver swapMaster $master
+    }
+    continue
+  }
+  if {[llength $iterms] <= 4} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [eco_func_centre [$iterm getInst]] x y
+    incr sx $x
+    incr sy $y
+  }
+  incr tree_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eco_func_tree_$tree_buffers]
+  set out [odb::dbNet_create $block eco_func_tree_net_$tree_buffers]
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $out
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$sx / [llength $iterms] - $width / 2}] [expr {$sy / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco_func: [llength $iterms] new pins on $name behind eco_func_tree_$tree_buffers at [format %.1f [expr {double($sx) / [llength $iterms] / $dbu}]] [format %.1f [expr {double($sy) / [llength $iterms] / $dbu}]]"
 }
 eco_place_new $block $old_insts
 
@@ -324,11 +484,19 @@ if {$worst_hold < -10.0 || $worst_setup < -10.0} {
   error "eco_func: after repair, hold [format %.2f $worst_hold] ps and setup [format %.2f $worst_setup] ps; not routed"
 }
 
-if {$dry} {
-  puts "eco_func: ECO_FUNC_DRY=1, stopping before routing"
-  exit 0
-}
 
+# Nets named in ECO_FUNC_REROUTE_NETS lose their wires too: the router
+# stopped twice on u_residual_path/g_dpcm[2].g_column[5].sums[2][2]/SE
+# (DRT-1231), a scan enable pin that no edit touched
+foreach name [expr {[info exists ::env(ECO_FUNC_REROUTE_NETS)] ? $::env(ECO_FUNC_REROUTE_NETS) : ""}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_func: ECO_FUNC_REROUTE_NETS names $name, which is not a net of this database"
+  }
+  if {[lsearch -exact $changed $net] < 0} {
+    lappend changed $net
+  }
+}
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -336,6 +504,15 @@ foreach net $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_func.rpt
+
+# A dry run stops here and writes nothing. Timing on global-route
+# parasitics is no guide at this point: estimate_parasitics after the
+# incremental route read setup +64.91 ps and hold -45.92 ps on final-12's
+# database, where the extracted parasitics read +10.58 and +9.06 ps.
+if {$dry} {
+  puts "eco_func: ECO_FUNC_DRY=1, stopping before detailed routing"
+  exit 0
+}
 
 # With ECO_FUNC_EDGES=1 the nets that reach a pin across a router worker's
 # edge lose their wires first, as in flow/eco_fix.tcl, against DRT-1231.

@@ -8,13 +8,26 @@ macro input, or an output port, whose value differs between the two netlists is 
 new driving cone is rebuilt in the database from the new netlist's gates, down to nets whose values
 an old net under a name that the database still holds already has. Synthesis maps unchanged logic
 differently once the RTL changes anywhere, so the netlists are compared by function, not by
-structure. The simulation only selects what to patch: sign-off's equivalence checks prove the result.
+structure.
+
+The random values only propose. Both netlists are built into one and-inverter graph over the
+register outputs (paired by name) and input ports, and ABC (yosys-abc: strash, dc2, fraig) must
+prove each sink that agrees on the random values equal to its old function, and each old net that
+the patch reuses equal to the new net it stands for. A sink that is not proven changes; a reused
+net that is not proven is not used, and the patch is built again. On final-12's database and the
+RTL of e00baf4, two sinks (u_cmd_decoder/state[0], u_residual_path/from_gather) and four nets
+agreed on 16,384 random values and were not proven equal; final-13, patched without the proof,
+failed sign-off's equivalence check on those two registers and u_residual_path/read_in_flight.
+Sign-off's equivalence check proves the result.
 
 Writes a Tcl file of odb edits for flow/eco_func.tcl and prints a summary.
 """
 
 import argparse
+import ast
 import gzip
+import os
+import subprocess
 import json
 import random
 import re
@@ -145,24 +158,113 @@ def liberty_functions(paths):
                 if match:
                     expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions.setdefault(cell, {})[pin] = compile(expression, cell + "/" + pin, "eval")
+                    EXPRESSIONS[(cell, pin)] = ast.parse(expression, mode="eval").body
     return functions
 
 
-def simulate(design, functions, seed):
-    """Values of every net on WIDTH random assignments of the register outputs and input ports."""
-    memo = {}
-    top_inputs = {}
+EXPRESSIONS = {}
+
+
+class Aig:
+    """An and-inverter graph over named inputs; a literal is 2 * node + inversion."""
+
+    def __init__(self):
+        self.fanins = [None]
+        self.inputs = {}
+        self.hashed = {}
+
+    def input(self, name):
+        if name not in self.inputs:
+            self.fanins.append(None)
+            self.inputs[name] = 2 * (len(self.fanins) - 1)
+        return self.inputs[name]
+
+    def conj(self, a, b):
+        if a > b:
+            a, b = b, a
+        if a == 0 or a == (b ^ 1):
+            return 0
+        if a == 1 or a == b:
+            return b
+        key = (a, b)
+        if key not in self.hashed:
+            self.fanins.append(key)
+            self.hashed[key] = 2 * (len(self.fanins) - 1)
+        return self.hashed[key]
+
+    def disj(self, a, b):
+        return self.conj(a ^ 1, b ^ 1) ^ 1
+
+    def xor(self, a, b):
+        return self.disj(self.conj(a, b ^ 1), self.conj(a ^ 1, b))
+
+    def expression(self, node, pins):
+        if isinstance(node, ast.Name):
+            return pins[node.id]
+        if isinstance(node, ast.Constant):
+            return 1 if node.value else 0
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return self.expression(node.operand, pins) ^ 1
+        if isinstance(node, ast.BinOp):
+            left = self.expression(node.left, pins)
+            right = self.expression(node.right, pins)
+            if isinstance(node.op, ast.BitAnd):
+                return self.conj(left, right)
+            if isinstance(node.op, ast.BitOr):
+                return self.disj(left, right)
+            if isinstance(node.op, ast.BitXor):
+                return self.xor(left, right)
+        raise ValueError(f"Liberty function term {ast.dump(node)} is not understood")
+
+    def write_blif(self, path, outputs):
+        """The cones of the output literals, in BLIF."""
+        needed = set()
+        stack = [lit >> 1 for lit in outputs]
+        while stack:
+            node = stack.pop()
+            if node == 0 or node in needed:
+                continue
+            needed.add(node)
+            if self.fanins[node] is not None:
+                stack.extend(lit >> 1 for lit in self.fanins[node])
+        names = {lit >> 1: f"i{lit >> 1}" for lit in self.inputs.values()}
+        with open(path, "w") as out:
+            out.write(".model miter\n.inputs")
+            for node in sorted(needed):
+                if self.fanins[node] is None:
+                    out.write(f" {names[node]}")
+            out.write("\n.outputs " + " ".join(f"o{k}" for k in range(len(outputs))) + "\n")
+            out.write(".names zero\n")
+            def ref(lit):
+                return "zero" if lit >> 1 == 0 else names.get(lit >> 1, f"n{lit >> 1}")
+            for node in sorted(needed):
+                if self.fanins[node] is None:
+                    continue
+                a, b = self.fanins[node]
+                out.write(f".names {ref(a)} {ref(b)} n{node}\n{1 - (a & 1)}{1 - (b & 1)} 1\n")
+            for k, lit in enumerate(outputs):
+                out.write(f".names {ref(lit)} o{k}\n{1 - (lit & 1)} 1\n")
+            out.write(".end\n")
+
+
+def input_names(design):
+    """The name of each input port bit's net, as the random values and the AIG name it."""
+    names = {}
     for (name, index), (direction, gid) in design.top_ports.items():
         if direction == "input":
-            top_inputs[design.find(gid)] = f"I{name}[{index}]"
+            names[design.find(gid)] = f"I{name}[{index}]"
+    return names
 
-    def leaf(key):
-        return random.Random(f"{seed}:{key}").getrandbits(WIDTH)
+
+def evaluator(design, constant, leaf, undriven, gate):
+    """A function that gives the value of a net from the values of the register outputs and input
+    ports (leaf, by the names that both netlists share), of constants, of undriven nets and of
+    each gate's output from its inputs."""
+    memo = {}
+    top_inputs = input_names(design)
 
     def value(gid):
         root = design.find(gid)
-        if root in memo:
-            return memo[root]
         stack = [root]
         while stack:
             net = stack[-1]
@@ -170,35 +272,69 @@ def simulate(design, functions, seed):
                 stack.pop()
                 continue
             if net in design.constant:
-                memo[net] = MASK if design.constant[net] == "1" else 0
-                stack.pop()
-                continue
-            if net in top_inputs:
+                memo[net] = constant(design.constant[net])
+            elif net in top_inputs:
                 memo[net] = leaf(top_inputs[net])
-                stack.pop()
-                continue
-            driver = design.driver.get(net)
-            if driver is None:
-                memo[net] = 0
-                stack.pop()
-                continue
-            cell, pin, index = driver
-            kind, pins = design.cells[cell]
-            if PERSISTENT.match(kind):
-                memo[net] = leaf(f"Q{register_key(cell)}/{pin}/{index}")
-                stack.pop()
-                continue
-            inputs = {p: design.find(gids[0]) for p, (d, gids) in pins.items() if d == "input"}
-            missing = [g for g in inputs.values() if g not in memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            environment = {p: memo[g] for p, g in inputs.items()}
-            memo[net] = eval(functions[function_key(functions, kind)][pin], {}, environment) & MASK
+            elif design.driver.get(net) is None:
+                memo[net] = undriven(net)
+            else:
+                cell, pin, index = design.driver[net]
+                kind, pins = design.cells[cell]
+                if PERSISTENT.match(kind):
+                    memo[net] = leaf(f"Q{register_key(cell)}/{pin}/{index}")
+                else:
+                    inputs = {p: design.find(gids[0]) for p, (d, gids) in pins.items() if d == "input"}
+                    missing = [g for g in inputs.values() if g not in memo]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    memo[net] = gate(kind, pin, {p: memo[g] for p, g in inputs.items()})
             stack.pop()
         return memo[root]
 
     return value
+
+
+def aig_of(design, aig, tag):
+    """The literal of each net of a design, over inputs named as simulate names its random values.
+    An undriven net is a free input of its own netlist, so that it matches nothing."""
+    return evaluator(design, lambda bit: 1 if bit == "1" else 0, aig.input,
+                     lambda net: aig.input(f"U{tag}:{net}"),
+                     lambda kind, pin, pins: aig.expression(EXPRESSIONS[(kind, pin)], pins))
+
+
+def prove(aig, pairs, folder, label, conflicts):
+    """Indices of the literal pairs that ABC proves equal; an undecided pair counts as different."""
+    outputs = [aig.xor(a, b) for a, b in pairs]
+    proven = {k for k, lit in enumerate(outputs) if lit == 0}
+    open_pairs = [k for k, lit in enumerate(outputs) if lit != 0]
+    if open_pairs:
+        blif = os.path.join(folder, f"miter_{label}.blif")
+        result = os.path.join(folder, f"miter_{label}.aig")
+        aig.write_blif(blif, [outputs[k] for k in open_pairs])
+        if os.path.exists(result):
+            os.remove(result)
+        run = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; dc2; fraig -C {conflicts}; "
+                              f"fraig -C {conflicts * 10}; write_aiger {result}"],
+                             capture_output=True, text=True)
+        if run.returncode != 0 or not os.path.exists(result):
+            raise RuntimeError(f"ABC did not finish the miter {blif}: {run.stdout[-2000:]} {run.stderr[-2000:]}")
+        with open(result, "rb") as aiger:
+            header = aiger.readline().split()
+            if header[0] != b"aig" or int(header[3]) != 0 or int(header[4]) != len(open_pairs):
+                raise RuntimeError(f"ABC wrote {header} for {len(open_pairs)} outputs")
+            for k in open_pairs:
+                if int(aiger.readline()) == 0:
+                    proven.add(k)
+    print(f"eco_func_patch: {label}: {len(proven)} of {len(pairs)} pairs proven equal by ABC")
+    return proven
+
+
+def simulate(design, functions, seed):
+    """Values of every net on WIDTH random assignments of the register outputs and input ports."""
+    return evaluator(design, lambda bit: MASK if bit == "1" else 0,
+                     lambda key: random.Random(f"{seed}:{key}").getrandbits(WIDTH), lambda net: 0,
+                     lambda kind, pin, pins: eval(functions[function_key(functions, kind)][pin], {}, pins) & MASK)
 
 
 def function_key(functions, kind):
@@ -225,6 +361,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="odb edits to write")
     parser.add_argument("--liberty", required=True, help="file listing the Liberty files, one a line")
     parser.add_argument("--seed", default="1", help="seed of the random values")
+    parser.add_argument("--conflicts", type=int, default=2000, help="ABC's conflict limit for each pair")
     parser.add_argument("--prefix", default="eco_func", help="name prefix of new cells and nets")
     args = parser.parse_args()
 
@@ -266,14 +403,14 @@ def main():
         return 64 <= ones <= WIDTH - 64
 
     old_by_sign = {}
-    roots = set(old.find(g) for g in old.parent)
+    roots = sorted(set(old.find(g) for g in old.parent))
     for gid in roots:
         name = db_net(old.names.get(gid, []))
         if name is None:
             continue
         value = old_sign(gid)
         if telling(value):
-            old_by_sign.setdefault(value, name)
+            old_by_sign.setdefault(value, []).append((name, gid))
     print(f"eco_func_patch: {len(old_by_sign)} of {len(roots)} nets of the old netlist found in the database")
 
     # Sinks: inputs of registers, clock gates and macros, and output ports
@@ -299,86 +436,128 @@ def main():
     removed = sorted(old_registers - new_registers)
     added = sorted(new_registers - old_registers)
 
-    edits = []
-    new_cells = []
-    new_nets = []
-    realized = {}
-    created = {}
-    problems = []
+    # Sinks whose value is the same on every random assignment are unchanged only where ABC
+    # proves their functions equal, with the registers of both netlists paired by name.
+    aig = Aig()
+    old_literal = aig_of(old, aig, "old")
+    new_literal = aig_of(new, aig, "new")
+    folder = os.path.dirname(os.path.abspath(args.tcl))
+    same = [key for key in sorted(new_sinks) if key in old_sinks and old_sinks[key][1] == new_sinks[key][1]]
+    proven = prove(aig, [(old_literal(old_sinks[key][2]), new_literal(new_sinks[key][2])) for key in same],
+                   folder, "sinks", args.conflicts)
+    unchanged = {key for k, key in enumerate(same) if k in proven}
+    for k, key in enumerate(same):
+        if k not in proven:
+            print(f"  sink {key} agrees on the random values but is not proven equal")
 
-    def realize(gid):
-        root = new.find(gid)
-        if root in realized:
-            return realized[root]
-        signature = new_sign(root)
-        if root not in new.constant and signature in old_by_sign:
-            realized[root] = ("db", old_by_sign[signature])
-            return realized[root]
-        if root in new.constant:
-            value = new.constant[root]
-            master = "TIEHIx1_ASAP7_75t_L" if value == "1" else "TIELOx1_ASAP7_75t_L"
-            pin = "H" if value == "1" else "L"
-        else:
-            driver = new.driver.get(root)
-            if driver is None:
-                problems.append(f"net {new.names.get(root)} has no driver in the new netlist")
-                realized[root] = ("db", "")
+    # The patch is built again until every old net that it reuses in place of a new one is
+    # proven to have the new one's function; a pair that is not proven is never used again.
+    def build(rejected):
+        used = {}
+        edits = []
+        new_cells = []
+        new_nets = []
+        realized = {}
+        created = {}
+        problems = []
+
+        def realize(gid):
+            root = new.find(gid)
+            if root in realized:
                 return realized[root]
-            cell, pin, index = driver
-            master, pins = new.cells[cell]
-            if PERSISTENT.match(master):
-                name = db_inst(cell)
-                if name is None:
-                    problems.append(f"register {cell} of the new netlist is not in the database")
+            signature = new_sign(root)
+            if root not in new.constant:
+                for name, old_gid in old_by_sign.get(signature, []):
+                    if (root, old_gid) not in rejected:
+                        used[(root, old_gid)] = name
+                        realized[root] = ("db", name)
+                        return realized[root]
+            if root in new.constant:
+                value = new.constant[root]
+                master = "TIEHIx1_ASAP7_75t_L" if value == "1" else "TIELOx1_ASAP7_75t_L"
+                pin = "H" if value == "1" else "L"
+            else:
+                driver = new.driver.get(root)
+                if driver is None:
+                    problems.append(f"net {new.names.get(root)} has no driver in the new netlist")
                     realized[root] = ("db", "")
                     return realized[root]
-                realized[root] = ("pin", name, pin)
+                cell, pin, index = driver
+                master, pins = new.cells[cell]
+                if PERSISTENT.match(master):
+                    name = db_inst(cell)
+                    if name is None:
+                        problems.append(f"register {cell} of the new netlist is not in the database")
+                        realized[root] = ("db", "")
+                        return realized[root]
+                    realized[root] = ("pin", name, pin)
+                    return realized[root]
+            if root in new.constant:
+                number = len(new_cells) + 1
+                cell_name = f"{args.prefix}_{number}"
+                net_name = f"{args.prefix}_net_{number}"
+                new_nets.append(net_name)
+                new_cells.append([cell_name, master, {pin: ("new", net_name)}])
+                realized[root] = ("new", net_name)
                 return realized[root]
-        if root in new.constant:
-            number = len(new_cells) + 1
-            cell_name = f"{args.prefix}_{number}"
-            net_name = f"{args.prefix}_net_{number}"
-            new_nets.append(net_name)
-            new_cells.append([cell_name, master, {pin: ("new", net_name)}])
-            realized[root] = ("new", net_name)
+            cell = driver[0]
+            if cell not in created:
+                number = len(new_cells) + 1
+                cell_name = f"{args.prefix}_{number}"
+                connections = {}
+                created[cell] = connections
+                new_cells.append([cell_name, master, connections])
+                for output_pin, (direction, gids) in pins.items():
+                    if direction == "output":
+                        net_name = f"{args.prefix}_net_{number}_{output_pin}"
+                        new_nets.append(net_name)
+                        connections[output_pin] = ("new", net_name)
+                        realized[new.find(gids[0])] = ("new", net_name)
+                for input_pin, (direction, gids) in pins.items():
+                    if direction == "input":
+                        connections[input_pin] = realize(gids[0])
             return realized[root]
-        cell = driver[0]
-        if cell not in created:
-            number = len(new_cells) + 1
-            cell_name = f"{args.prefix}_{number}"
-            connections = {}
-            created[cell] = connections
-            new_cells.append([cell_name, master, connections])
-            for output_pin, (direction, gids) in pins.items():
-                if direction == "output":
-                    net_name = f"{args.prefix}_net_{number}_{output_pin}"
-                    new_nets.append(net_name)
-                    connections[output_pin] = ("new", net_name)
-                    realized[new.find(gids[0])] = ("new", net_name)
-            for input_pin, (direction, gids) in pins.items():
-                if direction == "input":
-                    connections[input_pin] = realize(gids[0])
-        return realized[root]
 
-    changed = []
-    for key, (kind, signature, gid, cell_name) in sorted(new_sinks.items()):
-        if key not in old_sinks:
-            continue
-        if old_sinks[key][1] == signature:
-            continue
-        if kind.startswith("fakeram") or key[1] in ("CLK", "clk"):
-            problems.append(f"sink {key} changes, which this patch does not handle")
-            continue
-        changed.append((key, old_sinks[key][1], signature))
-        source = realize(gid)
-        if key[0] == "port":
-            problems.append(f"output port {key[1]}[{key[2]}] changes, which this patch does not handle")
-            continue
-        name = db_inst(cell_name)
-        if name is None:
-            problems.append(f"sink cell {cell_name} is not in the database")
-            continue
-        edits.append((name, key[1], source))
+        changed = []
+        for key, (kind, signature, gid, cell_name) in sorted(new_sinks.items()):
+            if key not in old_sinks:
+                continue
+            if key in unchanged:
+                continue
+            if kind.startswith("fakeram") or key[1] in ("CLK", "clk"):
+                problems.append(f"sink {key} changes, which this patch does not handle")
+                continue
+            changed.append((key, old_sinks[key][1], signature))
+            source = realize(gid)
+            if key[0] == "port":
+                problems.append(f"output port {key[1]}[{key[2]}] changes, which this patch does not handle")
+                continue
+            name = db_inst(cell_name)
+            if name is None:
+                problems.append(f"sink cell {cell_name} is not in the database")
+                continue
+            edits.append((name, key[1], source))
+
+        return edits, new_cells, new_nets, problems, changed, used
+
+    rejected = set()
+    accepted = set()
+    for round_number in range(1, 21):
+        edits, new_cells, new_nets, problems, changed, used = build(rejected)
+        pairs = [pair for pair in sorted(used) if pair not in accepted]
+        if not pairs:
+            break
+        proven = prove(aig, [(old_literal(old_gid), new_literal(root)) for root, old_gid in pairs],
+                       folder, f"nets{round_number}", args.conflicts)
+        for k, pair in enumerate(pairs):
+            if k in proven:
+                accepted.add(pair)
+            else:
+                rejected.add(pair)
+                print(f"  old net {used[pair]} agrees on the random values but is not proven equal")
+    else:
+        problems.append("the reused nets were not all proven in 20 rounds")
+    print(f"eco_func_patch: {len(accepted)} old nets reused, each proven; {len(rejected)} candidates rejected")
 
     with open(args.tcl, "w") as out:
         out.write(f"# Generated by flow/eco_func_patch.py: {len(new_cells)} cells, {len(edits)} pins driven anew,"

@@ -1,5 +1,9 @@
 # Functional ECO, second step: buffers in front of the new cells on long nets
 #
+# Not in the flow: make eco-func ran it at 4cb5823 (final-13, stopped
+# unrouted). flow/eco_func.tcl now moves a new read of a buffer tree's
+# root to the tree's nearest net before the only route.
+#
 # The patch connects its new cells to the nets that the old netlist names,
 # which for the unit resets is the root of a buffered tree. On final-12's
 # database 30 new cells joined rst_decoder_n there, and its routed wire grew
