@@ -150,7 +150,10 @@ final: eco
 # whose function changed and the cells that drive them anew, and
 # flow/eco_func.tcl makes the edits, moves new reads of a buffer tree's root
 # (the unit resets) to the tree's nearest net, repairs and routes the changed
-# nets; the fill, final report and GDS follow in the work folder. Sign-off of the
+# nets. On the routed result, cells on paths within ECO_FUNC_SWAP_MARGIN ps
+# of setup and drivers of nets near the slew limit become SLVT
+# (flow/eco_swap.tcl on parasitics from flow/eco_extract.tcl, no new
+# routing); the fill, final report and GDS follow in the work folder. Sign-off of the
 # result is signoff/gandera_ipr_eco.toml. On a database built from the head's
 # own RTL the patch is empty.
 ECO_FUNC_WORK ?= build/eco_func
@@ -164,6 +167,10 @@ ECO_FUNC_EDGES ?= 1
 # u_residual_path/g_dpcm[2].g_column[5].sums[2][2] (DRT-1231) unless its
 # wires were removed first
 ECO_FUNC_REROUTE_NETS ?= net17104
+# final-14's route read -3.10 ps at SS on a reset path of final-12 whose
+# root net was routed again; the swap leaves 10 ps against sign-off's
+# extraction
+ECO_FUNC_SWAP_MARGIN ?= 10
 ECO_FUNC_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_FUNC_ORFS = $(call orfs_in,$(ECO_FUNC_WORK))
 
@@ -187,6 +194,12 @@ eco-func:
 	    ECO_FUNC_DB=5_2_route_base.odb ECO_FUNC_SPEF=5_2_route_fix.spef \
 	    ECO_FUNC_PATCH=$(CURDIR)/$(ECO_FUNC_WORK)/patch/patch.tcl ECO_FUNC_EDGES=$(ECO_FUNC_EDGES) \
 	    ECO_FUNC_REROUTE_NETS='$(ECO_FUNC_REROUTE_NETS)' && \
+	  cp $(ECO_FUNC_RESULTS)/5_2_route.odb $(ECO_FUNC_RESULTS)/5_2_route_eco_func.odb)
+	$(call stage,eco-func-swap,$(STAMPS)/eco-func flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
+	  cp $(ECO_FUNC_RESULTS)/5_2_route_eco_func.odb $(ECO_FUNC_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_func_extract && \
+	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_func_swap \
+	    ECO_SETUP_MARGIN=$(ECO_FUNC_SWAP_MARGIN) && \
 	  $(ECO_FUNC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 
 # The patch's prover: pairs that agree on the random values but differ must
@@ -224,10 +237,10 @@ handoff: final
 	  $(call handoff_views,$(ORFS),$(RESULTS)))
 
 # Sign-off, its figures written to runs/signoff.csv, then our own checks on
-# the final netlist
+# the final netlist, each run even where one before it fails (make -k)
 signoff: final
 	signoff run signoff/gandera_ipr.toml -j $(NUM_CORES) --record; status=$$?; \
-	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(RESULTS)/6_final.odb \
+	$(MAKE) -k --no-print-directory check cells xcheck scan clocks CHECK_DB=$(RESULTS)/6_final.odb \
 	  COUNT_DB=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
@@ -238,7 +251,7 @@ signoff: final
 .PHONY: eco-func-signoff
 eco-func-signoff:
 	signoff run signoff/gandera_ipr_eco.toml -j $(NUM_CORES) --record; status=$$?; \
-	$(MAKE) --no-print-directory check cells xcheck scan clocks CHECK_DB=$(ECO_FUNC_RESULTS)/6_final.odb \
+	$(MAKE) -k --no-print-directory check cells xcheck scan clocks CHECK_DB=$(ECO_FUNC_RESULTS)/6_final.odb \
 	  COUNT_DB=$(ECO_FUNC_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_FUNC_RESULTS)/6_final.odb CLOCK_DB=$(ECO_FUNC_RESULTS)/6_final.odb || status=1; \
 	$(call handoff_views,$(ECO_FUNC_ORFS),$(ECO_FUNC_RESULTS)) || status=1; \
 	exit $$status

@@ -412,22 +412,25 @@ gate, whose registers were 51.8 ps early at SS on final-11.
 A change to the RTL after layout reaches the routed database as a functional
 ECO (``make eco-func``). The head's RTL is synthesised in a work folder of
 its own, and ``flow/eco_func_patch.py`` compares that netlist with the one
-the database was built from by simulating both on the same random register
-and input values. Synthesis maps even unchanged modules differently once any
-RTL changes, so only a comparison by function finds the few pins that
-matter. For the restart rule of the interface document it found 70 register
-and clock-gate pins whose function changed (the decoder's ready, state,
-picture lead, queue and descriptor counts, and the residual path's ready,
-state, port and sync-id gates and the counters that a dropped picture
-clears), rebuilt their cones from 297 new cells down to nets the database
-already had, and removed five registers with their scan hops. Sign-off's
-``equiv`` and ``rtl`` checks compare the result with the new synthesis and
-the RTL. On final-13 ``equiv`` found three registers still different: a
-function that differs only under rare conditions (a dropped picture) looks
-the same on random values, so the patch's choices must be proved as well. A net the patch reuses can be the root of a buffered tree: on
-final-13 30 new cells joined the unit resets' root net, whose routed wire
-then cost 160.69 ps of setup, so ``flow/eco_func_split.tcl`` puts new pins
-on long nets behind buffers of their own.
+the database was built from by function: synthesis maps even unchanged
+modules differently once any RTL changes, so a structural comparison would
+find thousands of pins. Both netlists are simulated on the same random
+register and input values to propose which register, clock-gate and macro
+pins changed and which old nets can stand for new ones, and ABC must then
+prove every pin left as it was and every old net reused equal to its
+counterpart, with the registers paired by name; what is not proven is
+rebuilt from the new netlist's cells. Random values alone cannot tell apart
+logic that differs only under rare conditions such as a dropped picture
+after a reset. For the restart rule of the interface document the patch
+changes 72 register and clock-gate pins (the decoder's ready, state, picture
+lead, queue and descriptor counts, and the residual path's ready, state,
+port and sync-id gates and the counters that a dropped picture clears) with
+301 new cells, and removes five registers with their scan hops.
+``flow/eco_func.tcl`` then moves each new read of a buffer tree's root (the
+unit resets that synchronous-reset registers read) to the tree's net nearest
+the new cell, and upsizes a tree buffer whose loads grow by more than a
+fifth, so that the root net keeps its routed loads. Sign-off's ``equiv`` and
+``rtl`` checks compare the result with the new synthesis and the RTL.
 
 The repair after the tree mends setup first, with the platform's cells,
 and then hold with the ``HB`` delay cells freed as well, which the

@@ -169,6 +169,17 @@ final-13   ec60898, final-12's      -160.7    -1.085    +9.06     0             
                     routed; equiv
                     fails on 3
                     registers
+final-14   c1a606f, final-12's      +13.3     0         +9.5 at   0              0 router 143,226   293.2 x 195.5 um,
+           and the  routed          (sign-    (sign-    FF, +15.4 (incremental)  markers; (end)     52.7% (end)
+           commit   database, the   off)      off)      at SS                    none at
+           of its   proven                              (sign-                   sign-
+           record   functional ECO                      off)                     off; DRC
+           (head    of the restart                                               and LVS
+           RTL)     rule, swap                                                   pass
+                    stage, GDS,
+                    sign-off FAIL:
+                    slew (4 pins),
+                    clock slew (5)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -247,3 +258,7 @@ Records:
   final-12's routed database: the patch by function, its route, the reset
   tree that the patch slowed (-160.7 ps), and the split step whose route
   was stopped
+* ``final-14.rst``: the same ECO with every kept register and reused net
+  proven by ABC and new reads of the reset tree moved to its nearest net:
+  the patch, the route, the swap stage and the sign-off run (equiv and
+  setup pass; data slew at four pins and clock slew at five fail)

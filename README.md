@@ -10,89 +10,107 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-13, the head RTL as a functional ECO on final-12, M3 to M7](runs/images/final-13.png)
+![Routed layout of final-14, the head RTL as a functional ECO on final-12, M3 to M7](runs/images/final-14.png)
 
 The design is **not signed off**. The head's RTL (last changed at e00baf4)
 takes no picture start on either link after a reset until it has compared
 the picture numbers, so resets before that comparison no longer move the
-links apart. Its layout, final-13 (`runs/final-13.rst`), is that change as
-a functional ECO (`make eco-func`) on final-12's routed database: 70 pins
-driven anew, 297 cells added, 309 swept and 5 registers removed, routed
-with no marker. It is **not closed**: the patch hung 30 new cells on the
-root of the reset tree, and the flow's final report reads setup -160.69 ps
-at SS. The step that buffers them (`flow/eco_func_split.tcl`) is committed,
-but its route was stopped unfinished. A partial sign-off run on final-13
-also fails `equiv`: three registers (`u_cmd_decoder.state[0]`,
-`u_residual_path.from_gather`, `u_residual_path.read_in_flight`) differ from
-the new synthesis, because the patch chose what to rebuild by random
-simulation, which cannot tell apart logic that differs only when the
-restart's rare conditions hold. The head RTL has therefore no correct
-layout yet.
+links apart. Its layout is final-14 (`runs/final-14.rst`): that change as a
+functional ECO (`make eco-func`) on final-12's routed database, with every
+register and net the patch keeps proven by ABC, routed with no marker, and
+then Vt swaps with no new routing (`make eco-func` from c1a606f, with the
+swap stage of the commit that adds `runs/final-14.rst`). Its sign-off run
+(`make eco-func-signoff`, same commit) proves all 17,608
+registers equal to the head's synthesis and meets setup (+13.3 ps at SS)
+and hold (+9.5 ps at FF) in every mode and corner, but it is **not
+closed**: four pins of new decoder cells see 347 to 351 ps of slew at SS
+(limit 320), because they read the inverted reset from a register about
+130 um away, and five register clock pins see 65.9 ps of clock slew at TT
+(limit 60), on a leaf net that the ECO's route took another way. Our own
+scan check fails its balance rule too: removing five registers left one
+chain of 1,096 flops beside chains of 1,100 and 1,101. Each needs a routed
+ECO (about two hours here), which has not run.
 
-The last full sign-off run is final-12 (`runs/final-12.rst`), on the RTL of
-95aa625, before the restart change: `SIGNOFF OPEN gandera_ipr (not signed
-off): 27 passed; open: goals`. Every check passed on that layout; the
-specification's two throughput goals stay open (385 and 33 cycles against
-256 and 14), as they are a matter of the RTL's architecture. final-12 took
-grt-10's routed database (`runs/grt-10.rst`) through the fix ECO with clock
-edits (commit c5bce34) and a clock swap (`flow/eco_clock_swap.tcl`, commit
-fa2b8f7); setup was +10.6 ps and hold +15.8 ps at SS and +7.1 ps at FF, and
-the hand-off views in `build/handoff` come from it.
+The last layout on which every check but the goals passed is final-12 (`runs/final-12.rst`),
+on the RTL of 95aa625, before the restart change: `SIGNOFF OPEN gandera_ipr
+(not signed off): 27 passed; open: goals`. The specification's two
+throughput goals stay open on both layouts (385 and 33 cycles against 256
+and 14), as they are a matter of the RTL's architecture. The hand-off views
+in `build/handoff` are final-14's, written by `make eco-func-signoff`.
 
 ## Targets and results
 
-Each row names its run. final-12 is the layout of the RTL of 95aa625
+Each row names its run. final-14 is the head RTL's layout (final-12's
+routed database after the functional ECO and the swap stage, figures from
+`make eco-func-signoff`); final-12 is the layout of the RTL of 95aa625
 (grt-10's routed database after the fix ECO and the clock swap, commits
-c5bce34 and fa2b8f7, figures from `make signoff` at fa2b8f7); final-13 is
-the head RTL's, not closed. The bench, coverage, mutant and throughput
-figures are from the RTL and bench at the head.
+c5bce34 and fa2b8f7, figures from `make signoff` at fa2b8f7). The bench,
+coverage, mutant and throughput figures are from the RTL and bench at the
+head.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | final-14 (head RTL) | final-12 (RTL of 95aa625) |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +10.6 ps | final-12 |
-| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +15.8 ps at SS, +7.1 ps at FF, +13.9 ps at TT | final-12 |
-| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,553 ps at SS; hold as in func | final-12 |
-| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (12 runs) and on final-12's synthesized and final netlists (gatesim, 24 runs) | bench at the head; final-12 |
-| Equivalence, final to synthesized | every register | every register equal | final-12 |
-| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 197 of 17,977 registers' next states rest on random cycles (64 runs of 20,000 cycles, no difference), the rest proved | final-12 |
-| Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | final-12 sign-off, bench at the head |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | final-12 sign-off, bench at the head |
-| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 385 in a picture exactly 32 wide with strong smoothing on (modes 0/0 at (0,32), then 0/34 at (0,64); 374 with smoothing off, since the second TU's fill then has no first pass for the smoothing decision), the worst of 20,592 cases there over the modes, configuration bits and TU flags; 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements and settings); 256 only where both arrays fit in a reference file | `make pairs` at 451485f (`runs/pairs-2.rst`), `make pairs PAIRS_CASES=tests/cases/pairs_w32_worst.txt` and the bench workload, head RTL |
-| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds | `make pairs` and the bench workload, head RTL |
-| Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last | `make pairs` and the bench workload, head RTL |
-| No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | `rec_valid` low from E+2 through H+1 and the readies through H+2; until the links are started an item is taken only two edges after it was seen with its ready low, and a picture start only where the other link offers one; in every bench run | bench at the head |
-| Cells | about 48,000 (planned 96,000) | 131,735 synthesized, 143,334 placed at the end without taps and fill | final-12, `make cells` |
-| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | final-12, floorplan check |
-| Scan | 16 balanced chains | 16 chains of 1,100 and 1,101 flops; the shift simulation flushes every chain of the final netlist | final-12, scan check |
-| Clock gating | throughout | 94.5% of 17,613 flops behind a gate | final-12, clock report |
-| Port-register skew | sign-off's limit 47.05 ps | 44.0 ps at SS, 30.8 ps at TT, 25.5 ps at FF (final-11 before the clock edits: 51.8 ps at SS) | final-12 |
-| Clock slew at TT | at most 60 ps | 59.5 ps at `u_predictor/fill_tu[17]` (final-11: 89.3 ps; final-12's first sign-off 60.655 ps before the clock swap) | final-12 |
-| Slew and capacitance | Liberty and SDC limits | no pin over (worst slew 307.6 ps at SS against 320), every switching port buffered; capacitance passes | final-12 |
-| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database | final-12, floorplan check |
-| Detailed route | no marker | the fix ECO's router ends with no marker; sign-off's routing check finds none, 0 opens, 0 shorts | final-12 |
-| DRC | no class beyond a stock block's | passes | final-12 |
-| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | final-12 |
-| SLVT share | at most 28% of cells | 15.7% (22,508 of 143,334) | final-12, cell count |
-| No control output unknown after reset | four-state simulation | pass on the RTL at the head | xcheck |
-| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.054% on VDD, 1.112% on VSS | final-12 |
-| Power | on the workload | 85.02 mW at TT in func | final-12 |
+| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +13.3 ps | +10.6 ps |
+| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +15.4 ps at SS, +9.5 ps at FF, +14.9 ps at TT | +15.8 ps at SS, +7.1 ps at FF, +13.9 ps at TT |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,556 ps at SS; hold as in func | setup +2,553 ps at SS |
+| Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (15 runs) and on the synthesized and final netlists (gatesim, 24 runs) | every run on its netlists (24 runs) |
+| Equivalence, final to synthesized | every register | all 17,608 registers, 388 outputs and 1,195 macro inputs proved equal | every register equal |
+| Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 17,940 registers' next states rest on random cycles (64 runs of 20,000 cycles, no difference), the rest proved | passes (197 of 17,977 on random cycles) |
+| Coverage | 90% of lines and branches | 99.9% lines (1,527 of 1,529), 99.7% branches (610 of 612) | the same bench |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught; both survivors argued equivalent, one proved by `make hazard-equiv` | the same |
+| 32x32 interval (`bench_tu32_cycles`) | at most 256 cycles | 385 in a picture exactly 32 wide with strong smoothing on (modes 0/0 at (0,32), then 0/34 at (0,64); 374 with smoothing off, since the second TU's fill then has no first pass for the smoothing decision), the worst of 20,592 cases there over the modes, configuration bits and TU flags; 326 elsewhere (the worst of all 751,425 mode pairs in mid-row, and of the samples at other placements and settings); 256 only where both arrays fit in a reference file (`make pairs` at 451485f, `runs/pairs-2.rst`, `make pairs PAIRS_CASES=tests/cases/pairs_w32_worst.txt` and the bench workload, head RTL) | |
+| Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds (`make pairs` and the bench workload, head RTL) | |
+| Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last (`make pairs` and the bench workload, head RTL) | |
+| No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | `rec_valid` low from E+2 through H+1 and the readies through H+2; until the links are started an item is taken only two edges after it was seen with its ready low, and a picture start only where the other link offers one; in every bench run (head RTL) | |
+| Cells | about 48,000 (planned 96,000) | 130,735 synthesized, 143,226 placed at the end without taps and fill | 131,735 and 143,334 |
+| Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | the same |
+| Scan | 16 balanced chains | 16 chains of 1,096 to 1,101 flops: **our balance check fails** (chain 5 lost the five removed registers); the shift simulation flushes every chain of the final netlist | 16 chains of 1,100 and 1,101 |
+| Clock gating | throughout | 94.5% of 17,608 flops behind a gate | 94.5% of 17,613 |
+| Port-register skew | sign-off's limit 47.05 ps | 43.2 ps at SS, 30.6 ps at TT, 25.3 ps at FF | 44.0, 30.8 and 25.5 ps |
+| Clock slew at TT | at most 60 ps | **65.9 ps** at `u_predictor/fill_tu[17]`, 5 pins over | 59.5 ps |
+| Slew and capacitance | Liberty and SDC limits | **4 pins over** at SS (350.7 ps worst, at `eco_func_94/A`, against 320); capacitance passes; every switching port buffered | no pin over (307.6 ps worst) |
+| Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database; pins, pin order and outline equal to final-12's (sign-off's `frozen`) | all pass |
+| Detailed route | no marker | the ECO's router ends with no marker; sign-off's routing check finds none | the same |
+| DRC | no class beyond a stock block's | passes | passes |
+| LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | the same |
+| SLVT share | at most 28% of cells | 15.7% (22,462 of 143,226) | 15.7% |
+| No control output unknown after reset | four-state simulation | pass on the RTL at the head (xcheck) | |
+| Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.054% on VDD, 1.113% on VSS | 1.054% and 1.112% |
+| Power | on the workload | 85.06 mW at TT in func | 85.02 mW |
 
 ## What is open
 
-* The head RTL's layout (final-13) misses setup by 160.69 ps at SS in the
-  flow's final report, on the reset tree that the functional ECO loaded.
-  `flow/eco_func_split.tcl` buffers those loads, but its route (six
-  buffers, 12 nets) converged slowly (1,636 and then 1,474 markers in its
-  first two rounds, about 35 min each) and was stopped; `make eco-func` has
-  therefore not run to its end as committed. A cleaner patch would connect
-  new cells to the nearest net of the same function in a buffered tree
-  rather than to its root. final-13 also fails sign-off's `equiv` on three
-  registers that the patch's random simulation judged unchanged or matched
-  wrongly (`runs/final-13.rst`); each match must be proved, or the values
-  weighted towards the restart's conditions. The full sign-off of final-13
-  has not run, and the head RTL has no correct layout.
+* The head RTL's layout (final-14) is not closed; each item needs an ECO
+  with new routing, which takes about two hours here and has not run:
+  * Slew: four new decoder cells (`eco_func_94`, `_95`, `_104`, `_113`)
+    read the inverted reset `_00_`, the QN output of the `rst_recon_n`
+    register at (135, 55), about 130 um away, and see 347 to 351 ps at SS
+    against 320. No buffer tree serves that net, so `flow/eco_func.tcl`'s
+    move to a tree's nearest net does not apply; an inverter fed from the
+    reset tree's nearest net (`net16720`) beside them would.
+  * Clock slew: five `u_predictor/fill_tu` registers see 65.9 ps at TT
+    against 60 (59.5 on final-12). `flow/drt_edges.tcl` removed the wires of
+    their leaf net among 27,368 nets before the ECO's route, and the router
+    took another path; the leaf driver is SLVT already. Keeping clock nets
+    out of that removal, or a leaf repeater, would serve.
+  * Scan balance: the five registers that the new RTL drops left chain 5
+    at 1,096 flops beside 1,100 and 1,101, which our scan check fails
+    (every chain shifts). Moving flops between chains needs new scan wires.
+  * `signoff/pending` lists the sign-off items (`gandera_ipr_eco:...`)
+    with their figures. The sign-off run that recorded final-14 read
+    `SIGNOFF FAIL gandera_ipr_eco (not signed off): 24 passed; failed:
+    equiv, slack, clocks, electrical; open: goals`, `equiv` and `slack`
+    only because the pending rows of final-13's misses found nothing to
+    fail; with those rows removed and these items listed, `--only
+    equiv,slack,electrical,clocks,goals` reads `SIGNOFF PARTIAL ... 2
+    passed; open: clocks, electrical, goals`.
+* The functional ECO's route is long: with the wires of every net that
+  crosses a router worker's edge removed first (`flow/drt_edges.tcl`,
+  against DRT-1231), it took 2 h 3 min at 14 threads and 47.8 GB for 558
+  changed nets (final-14).
 * Sign-off: the specification's throughput goals (below) are open, so the
-  verdict is OPEN, not PASS, on final-12, where every other check passed.
+  verdict is OPEN, not PASS, on final-12, where every other check passed,
+  and could be no better than OPEN on the head RTL's layout.
 * No clean `make signoff` from an empty build has run with the head's
   flow. grt-10 and final-12 came from an empty build stage by stage: 1 h 53
   min to global routing at 10 threads, 2 h 6 min of detailed routing at
@@ -127,9 +145,9 @@ figures are from the RTL and bench at the head.
   buffers.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* Margins are thin: on final-12 setup +10.6 ps at SS, hold +7.1 ps at FF,
-  port-register skew 44.0 ps against 47.05 and clock slew 59.5 ps against
-  60 at TT. The scan restitch still makes hops from early-clocked port
+* Margins are thin: on final-14 setup +13.3 ps at SS, hold +9.5 ps at FF
+  and port-register skew 43.2 ps against 47.05 (final-12: +10.6 ps, +7.1
+  ps, 44.0 ps and clock slew 59.5 ps against 60 at TT). The scan restitch still makes hops from early-clocked port
   registers to gated flops, which the fix ECO mends with delay cells where
   needed.
 * The leaf that clocks `u_res_buf[1]`'s capture gate gives the gate's clock
@@ -164,7 +182,7 @@ swap together (final-5).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the quick pair sweep, the flow through placement, the early sign-off run, the floorplan check and the cell count |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the quick pair sweep, the functional ECO's prover check, the flow through placement, the early sign-off run, the floorplan check and the cell count |
 | `signoff run signoff/gandera_ipr.toml --only lock,design,bench` | the testbench against the model |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and the same check on a bad input |
@@ -175,7 +193,8 @@ swap together (final-5).
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, the func and shift SDC as sign-off reads them, pin order, and timing models at SS and FF |
 | `make pairs` | the interval and latency sweep over TU pairs, every pair of modes in mid-row and the configuration bits and TU flags at width 32 (`tests/pairs`, about 17 minutes at 5 jobs); `PAIRS_QUICK=1` runs a sample of 9,388 cases, `tests/cases/pairs_w32_worst.txt` as `PAIRS_CASES` reruns the slowest width-32 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
-| `make eco-func` | the head's RTL as a functional ECO on the routed database in `build/flow` (`ECO_FUNC_BASE`): synthesis in `build/eco_func`, the patch by function (`flow/eco_func_patch.py`), the edits, repair and route (`flow/eco_func.tcl`), buffers in front of the new cells on long nets (`flow/eco_func_split.tcl`), fill, final report and GDS; `runs/final-13.rst` |
+| `make eco-func` | the head's RTL as a functional ECO on the routed database in `build/flow` (`ECO_FUNC_BASE`): synthesis in `build/eco_func`; the patch by function, proposed by random simulation and proven by ABC (`flow/eco_func_patch.py`); the edits, new reads of a buffer tree's root moved to its nearest net, repair and route (`flow/eco_func.tcl`); then the `eco-func-swap` stage: SLVT swaps on paths within `ECO_FUNC_SWAP_MARGIN` (10 ps) with no new routing, fill, final report and GDS; `runs/final-14.rst`. `flow/eco_func_split.tcl` is no longer in it: it ran at 4cb5823 (final-13) |
+| `make eco-prove-test`, `make eco-prove-bad` | the patch's prover on pairs that random values cannot tell apart, and the same pairs judged by random values alone, which must fail |
 | `make eco-func-signoff` | the sign-off command with `signoff/gandera_ipr_eco.toml` on the ECO's result, our own checks and the hand-off views from it; starts no flow stage |
 
 From an empty build the stages took 9 minutes for synthesis, 6 for the
@@ -185,9 +204,15 @@ threads). On final-8 detailed routing took 187 minutes, the swap ECO and
 fill 4, the final report and GDS 16, the sign-off run 58 with `-j 12`, and
 our own checks and the hand-off views about 12; the fix ECO that is now
 the default took 126 minutes and its clock swap 3 on final-12 (14 threads),
-and its sign-off run 30 with `-j 14`. `make signoff` runs the sign-off
-command with `--record`, whose `record` check compares the run's figures
-with `runs/signoff.csv`, the main figures of the last full run (final-12).
+and its sign-off run 30 with `-j 14`. On final-14 (14 threads) the
+`eco-func` stage took 150 minutes (the patch 40 s, the route 123 min) with
+its synthesis already built, the `eco-func-swap` stage 19, and `make
+eco-func-signoff` 50 for the sign-off run with `-j 14` (its routing check
+the longest) and about 10 more for the hand-off views. `make signoff` and
+`make eco-func-signoff` run the sign-off command with `--record`, whose
+`record` check compares the run's figures with `runs/signoff.csv`, the main
+figures of the last full run of each configuration (final-12 as
+`gandera_ipr`, final-14 as `gandera_ipr_eco`).
 
 `build/` is a link to a folder under `/var/cache`, so a clean checkout starts
 empty and every result is rebuilt from committed files. Stages run again when
