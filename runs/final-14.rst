@@ -7,8 +7,8 @@ final-12's routed database (RTL of 95aa625) again, with the patch proven
 and the reset tree's root left as it was routed. ``make eco-func
 NUM_CORES=14 ECO_FUNC_EDGES=1`` ran at c1a606f (the ``eco-func`` stage,
 8,983 s); the ``eco-func-swap`` stage (1,116 s) was added after its route
-and ran with the same command from the Makefile of the commit that adds
-this record, which skipped the finished ``eco-func`` stage (after
+and ran with the same command and the stage lines that 009feb9 (the
+commit that adds this record) commits, which skipped the finished ``eco-func`` stage (after
 ``5_2_route.odb`` was copied to ``5_2_route_eco_func.odb`` by hand, the
 copy that the stage now makes itself). ``make eco-func-signoff
 NUM_CORES=14`` signed the result off with ``signoff/gandera_ipr_eco.toml``.

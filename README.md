@@ -19,8 +19,9 @@ links apart. Its layout is final-14 (`runs/final-14.rst`): that change as a
 functional ECO (`make eco-func`) on final-12's routed database, with every
 register and net the patch keeps proven by ABC, routed with no marker, and
 then Vt swaps with no new routing (`make eco-func` from c1a606f, with the
-swap stage of the commit that adds `runs/final-14.rst`). Its sign-off run
-(`make eco-func-signoff`, same commit) proves all 17,608
+swap stage that 009feb9 commits). Its sign-off run (`make
+eco-func-signoff`, whose own checks were then run again with `make -k`,
+`runs/final-14.rst`) proves all 17,608
 registers equal to the head's synthesis and meets setup (+13.3 ps at SS)
 and hold (+9.5 ps at FF) in every mode and corner, but it is **not
 closed**: four pins of new decoder cells see 347 to 351 ps of slew at SS
