@@ -150,7 +150,10 @@ final: eco
 # whose function changed and the cells that drive them anew, and
 # flow/eco_func.tcl makes the edits, moves new reads of a buffer tree's root
 # (the unit resets) to the tree's nearest net, repairs and routes the changed
-# nets. On the routed result, cells on paths within ECO_FUNC_SWAP_MARGIN ps
+# nets. flow/eco_mend.tcl then gives far reads of an inverted reset
+# (ECO_FUNC_INVERTED) an inverter from the reset tree, long clock leaves a
+# repeater and the scan chains their balance, and routes the changed nets
+# again. On the routed result, cells on paths within ECO_FUNC_SWAP_MARGIN ps
 # of setup and drivers of nets near the slew limit become SLVT
 # (flow/eco_swap.tcl on parasitics from flow/eco_extract.tcl, no new
 # routing); the fill, final report and GDS follow in the work folder. Sign-off of the
@@ -171,6 +174,9 @@ ECO_FUNC_REROUTE_NETS ?= net17104
 # root net was routed again; the swap leaves 10 ps against sign-off's
 # extraction
 ECO_FUNC_SWAP_MARGIN ?= 10
+# final-14: four new decoder cells read the QN of the rst_recon_n register
+# about 130 um away (350.7 ps of slew at SS)
+ECO_FUNC_INVERTED ?= _00_
 ECO_FUNC_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_FUNC_ORFS = $(call orfs_in,$(ECO_FUNC_WORK))
 
@@ -195,8 +201,14 @@ eco-func:
 	    ECO_FUNC_PATCH=$(CURDIR)/$(ECO_FUNC_WORK)/patch/patch.tcl ECO_FUNC_EDGES=$(ECO_FUNC_EDGES) \
 	    ECO_FUNC_REROUTE_NETS='$(ECO_FUNC_REROUTE_NETS)' && \
 	  cp $(ECO_FUNC_RESULTS)/5_2_route.odb $(ECO_FUNC_RESULTS)/5_2_route_eco_func.odb)
-	$(call stage,eco-func-swap,$(STAMPS)/eco-func flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
+	$(call stage,eco-func-mend,$(STAMPS)/eco-func flow/eco_extract.tcl flow/eco_mend.tcl flow/eco_route.tcl flow/drt_edges.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
 	  cp $(ECO_FUNC_RESULTS)/5_2_route_eco_func.odb $(ECO_FUNC_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_mend_extract && \
+	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=5_2_eco_mend \
+	    ECO_MEND_DB=5_2_route_pre_eco.odb ECO_MEND_SPEF=5_2_route_eco.spef ECO_MEND_INVERTED='$(ECO_FUNC_INVERTED)' && \
+	  cp $(ECO_FUNC_RESULTS)/5_2_route.odb $(ECO_FUNC_RESULTS)/5_2_route_mend.odb)
+	$(call stage,eco-func-swap,$(STAMPS)/eco-func-mend flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_common.tcl flow/upper_layer_rc.tcl flow/route.mk, \
+	  cp $(ECO_FUNC_RESULTS)/5_2_route_mend.odb $(ECO_FUNC_RESULTS)/5_2_route_pre_eco.odb && \
 	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_func_extract && \
 	  $(ECO_FUNC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_func_swap \
 	    ECO_SETUP_MARGIN=$(ECO_FUNC_SWAP_MARGIN) && \
