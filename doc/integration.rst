@@ -68,14 +68,12 @@ their reference pin. The timing models come from the func file without the
 driving cell, since the chip drives the ports itself, and each is written
 in a session with one corner loaded.
 
-The views on record are final-14's (``runs/final-14.rst``), the layout of
+The views on record are final-15's (``runs/final-15.rst``), the layout of
 the head RTL, written by ``make handoff`` within ``make eco-func-signoff``
 from final-12's routed database after the functional ECO of the restart
-rule and its swap stage. That layout is not signed off: four pins of new
-decoder cells exceed the slew limit at SS and five register clock pins the
-clock-slew limit at TT, and one scan chain is five flops shorter than the
-others; every other check passes, with the specification's throughput
-goals open. Pins, pin order and outline are final-12's. The port registers
-arrive within 43.2 ps of the mean register arrival at SS (47.05 ps
-allowed), and the chip-level tree takes the block's clock latency from
-these views.
+rule, its mending stage and its swap stage. Every sign-off check of that
+layout passes but the specification's throughput goals, which stay open,
+so it is not signed off. Pins, pin order and outline are final-12's. The
+port registers arrive within 43.4 ps of the mean register arrival at SS
+(47.05 ps allowed), and the chip-level tree takes the block's clock
+latency from these views.

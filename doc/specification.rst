@@ -429,8 +429,18 @@ port and sync-id gates and the counters that a dropped picture clears) with
 ``flow/eco_func.tcl`` then moves each new read of a buffer tree's root (the
 unit resets that synchronous-reset registers read) to the tree's net nearest
 the new cell, and upsizes a tree buffer whose loads grow by more than a
-fifth, so that the root net keeps its routed loads. Sign-off's ``equiv`` and
-``rtl`` checks compare the result with the new synthesis and the RTL.
+fifth, so that the root net keeps its routed loads. ``flow/eco_mend.tcl``
+then mends, on the routed result, what such a patch leaves behind, each by
+a rule: a load of an inverted reset (a register's QN whose inverter feeds
+the reset tree) more than 30 um from its driver reads a new inverter fed
+from the tree's nearest net; a clock leaf whose registers lie, at their
+centre, more than 80 um from the leaf driver gets a repeater of the
+driver's master halfway along, which drives them; and while one scan chain
+is more than one flop shorter than the longest, a flop of a longest chain
+moves into it, between two flops that share its clock net, each joined to
+its neighbours without a cell between. The changed nets are routed again
+before the swap stage. Sign-off's ``equiv`` and ``rtl`` checks compare the
+result with the new synthesis and the RTL.
 
 The repair after the tree mends setup first, with the platform's cells,
 and then hold with the ``HB`` delay cells freed as well, which the

@@ -419,8 +419,9 @@ cycles where the proof is incomplete and the rest are proved, with
 On final-8's final database, in its whole sign-off run, it passes again,
 with 199 of the 54,550 compare points on random cycles. On final-10's final database (after the fix ECO) it passes
 once more: 17,574 of 17,773 registers' next states proved, the rest on
-random cycles (``runs/final-10.rst``). On final-14's final database (the
-head RTL as a functional ECO on final-12's routed database) it passes with
-17,741 of 17,940 registers' next states proved and the rest on random
-cycles, and ``equiv`` proves all 17,608 flops equal to the head's
-synthesis (``runs/final-14.rst``).
+random cycles (``runs/final-10.rst``). On final-14's and final-15's final
+databases (the head RTL as a functional ECO on final-12's routed database,
+and that result mended) it passes with 17,741 of 17,940 registers' next
+states proved and the rest on random cycles, and ``equiv`` proves all
+17,608 flops equal to the head's synthesis (``runs/final-14.rst``,
+``runs/final-15.rst``).

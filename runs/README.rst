@@ -180,6 +180,16 @@ final-14   c1a606f, final-12's      +13.3     0         +9.5 at   0             
                     sign-off FAIL:
                     slew (4 pins),
                     clock slew (5)
+final-15   2607838  final-14's      +11.1     0         +9.8 at   0              0 router 143,228   293.2 x 195.5 um,
+           (head    routed          (sign-    (sign-    FF, +15.4 (incremental)  markers; (end)     52.7% (end)
+           RTL)     database        off)      off)      at SS                    none at
+                    mended: reset                       (sign-                   sign-
+                    inverter, clock                     off)                     off; DRC
+                    repeater, scan                                               and LVS
+                    balance; swap                                                pass
+                    stage, GDS,
+                    sign-off OPEN
+                    (goals only)
 ========== ======== =============== ========= ========= ========= ============== ======== ========= ==================
 
 Records:
@@ -262,3 +272,8 @@ Records:
   proven by ABC and new reads of the reset tree moved to its nearest net:
   the patch, the route, the swap stage and the sign-off run (equiv and
   setup pass; data slew at four pins and clock slew at five fail)
+* ``final-15.rst``: final-14's route mended by ``flow/eco_mend.tcl``: an
+  inverter from the reset tree for the far reads of the inverted reset, a
+  repeater on the long ``fill_tu`` clock leaf and four scan flops moved into
+  the short chain, routed again, then the swap stage and the sign-off runs
+  (every check passes but the goals)

@@ -145,9 +145,9 @@ registers) and passes the rest; the scan shift flushes all 16 chains and
 fails only its balance rule; the cell count (143,226 placed, 15.7% SLVT),
 xcheck and the clock report (94.5% of 17,608 flops gated) pass.
 
-What was not run: a fix ECO for ``_00_``'s readers and the clock slew
-(either needs routing, two hours or more here); see the README's open
-items.
+What was not run here: an ECO for ``_00_``'s readers, the clock slew and
+the scan balance (each needs routing, two hours or more here); final-15
+(``runs/final-15.rst``) mends all three on this route.
 
 ============================ ====================== ======================
 Figure                       final-12 (RTL 95aa625) final-14 (head RTL)

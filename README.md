@@ -10,50 +10,49 @@ passes through it in two register stages. It is one flat ASAP7 hard macro,
 `gandera_ipr`, with one clock at 941 ps (1.0625 GHz) closed at SS, 0.63 V,
 100 C, and ten SRAM macros.
 
-![Routed layout of final-14, the head RTL as a functional ECO on final-12, M3 to M7](runs/images/final-14.png)
+![Routed layout of final-15, the head RTL as a functional ECO on final-12, mended, M3 to M7](runs/images/final-15.png)
 
-The design is **not signed off**. The head's RTL (last changed at e00baf4)
-takes no picture start on either link after a reset until it has compared
-the picture numbers, so resets before that comparison no longer move the
-links apart. Its layout is final-14 (`runs/final-14.rst`): that change as a
-functional ECO (`make eco-func`) on final-12's routed database, with every
-register and net the patch keeps proven by ABC, routed with no marker, and
-then Vt swaps with no new routing (`make eco-func` from c1a606f, with the
-swap stage that 009feb9 commits). Its sign-off run (`make
-eco-func-signoff`, whose own checks were then run again with `make -k`,
-`runs/final-14.rst`) proves all 17,608
-registers equal to the head's synthesis and meets setup (+13.3 ps at SS)
-and hold (+9.5 ps at FF) in every mode and corner, but it is **not
-closed**: four pins of new decoder cells see 347 to 351 ps of slew at SS
-(limit 320), because they read the inverted reset from a register about
-130 um away, and five register clock pins see 65.9 ps of clock slew at TT
-(limit 60), on a leaf net that the ECO's route took another way. Our own
-scan check fails its balance rule too: removing five registers left one
-chain of 1,096 flops beside chains of 1,100 and 1,101. Each needs a routed
-ECO (about two hours here), which has not run.
+The design is **not signed off**: the specification's two throughput goals
+are open (385 and 33 cycles against 256 and 14), as they are a matter of the
+RTL's architecture. Every other sign-off check passes on the head RTL's
+layout, final-15 (`runs/final-15.rst`). The head's RTL (last changed at
+e00baf4) takes no picture start on either link after a reset until it has
+compared the picture numbers, so resets before that comparison no longer
+move the links apart. final-15 is that change as a functional ECO (`make
+eco-func`) on final-12's routed database, with every register and net the
+patch keeps proven by ABC (final-14, `runs/final-14.rst`), then the mending
+stage, which gives far reads of the inverted reset an inverter from the reset
+tree, a long clock leaf a repeater and the scan chains their balance, routed
+with no marker, and Vt swaps with no new routing (`make eco-func` at
+2607838). Its sign-off run (`make eco-func-signoff` at 2607838) failed only
+on the four pending rows of final-14's misses, under which nothing failed
+any more; with those rows removed, the sign-off command on the same
+database reads `SIGNOFF OPEN gandera_ipr_eco (not signed off): 28 passed;
+open: goals`. It proves all 17,608
+registers equal to the head's synthesis and meets setup (+11.1 ps at SS),
+hold (+9.8 ps at FF), slew (309.1 ps against 320) and clock slew (54.7 ps
+against 60 at TT) in every mode and corner, and our own checks pass, scan
+balance included.
 
-The last layout on which every check but the goals passed is final-12 (`runs/final-12.rst`),
-on the RTL of 95aa625, before the restart change: `SIGNOFF OPEN gandera_ipr
-(not signed off): 27 passed; open: goals`. The specification's two
-throughput goals stay open on both layouts (385 and 33 cycles against 256
-and 14), as they are a matter of the RTL's architecture. The hand-off views
-in `build/handoff` are final-14's, written by `make eco-func-signoff`.
+The layout of the RTL of 95aa625, before the restart change, is final-12
+(`runs/final-12.rst`), on which the same checks passed. The hand-off views
+in `build/handoff` are final-15's, written by `make eco-func-signoff`.
 
 ## Targets and results
 
-Each row names its run. final-14 is the head RTL's layout (final-12's
-routed database after the functional ECO and the swap stage, figures from
-`make eco-func-signoff`); final-12 is the layout of the RTL of 95aa625
-(grt-10's routed database after the fix ECO and the clock swap, commits
-c5bce34 and fa2b8f7, figures from `make signoff` at fa2b8f7). The bench,
-coverage, mutant and throughput figures are from the RTL and bench at the
-head.
+Each row names its run. final-15 is the head RTL's layout (final-12's
+routed database after the functional ECO, the mending stage and the swap
+stage, figures from `make eco-func-signoff` at 2607838); final-12 is the
+layout of the RTL of 95aa625 (grt-10's routed database after the fix ECO
+and the clock swap, commits c5bce34 and fa2b8f7, figures from `make
+signoff` at fa2b8f7). The bench, coverage, mutant and throughput figures
+are from the RTL and bench at the head.
 
-| Target | Specification | final-14 (head RTL) | final-12 (RTL of 95aa625) |
+| Target | Specification | final-15 (head RTL) | final-12 (RTL of 95aa625) |
 |---|---|---|---|
-| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +13.3 ps | +10.6 ps |
-| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +15.4 ps at SS, +9.5 ps at FF, +14.9 ps at TT | +15.8 ps at SS, +7.1 ps at FF, +13.9 ps at TT |
-| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,556 ps at SS; hold as in func | setup +2,553 ps at SS |
+| Clock, func at SS | 941 ps, WNS >= 0 | estimate, since the SRAMs have a typical view only, derated by 10%: +11.1 ps | +10.6 ps |
+| Hold | >= 0 with 8 ps uncertainty | estimate (SRAMs as above): +15.4 ps at SS, +9.8 ps at FF, +15.6 ps at TT | +15.8 ps at SS, +7.1 ps at FF, +13.9 ps at TT |
+| Scan shift at 200 MHz | setup and hold >= 0 | setup +2,557 ps at SS; hold as in func | setup +2,553 ps at SS |
 | Bench against the model | bit-exact, all runs | every run passes on the RTL at the head (15 runs) and on the synthesized and final netlists (gatesim, 24 runs) | every run on its netlists (24 runs) |
 | Equivalence, final to synthesized | every register | all 17,608 registers, 388 outputs and 1,195 macro inputs proved equal | every register equal |
 | Netlist against the RTL (`rtl`) | every register, by proof or random cycles | passes; 199 of 17,940 registers' next states rest on random cycles (64 runs of 20,000 cycles, no difference), the rest proved | passes (197 of 17,977 on random cycles) |
@@ -63,55 +62,40 @@ head.
 | Dependent 4x4 (`bench_tu4_dep_cycles`) | at most 14 cycles | 33, the worst that the sweep finds (`make pairs` and the bench workload, head RTL) | |
 | Dependent latency, last residual row at the port to the first row of the TU that reads its edge | at most 10 cycles | 34, 53, 82 and 134 cycles for 4x4 to 32x32, with the first TU's residuals arriving last (`make pairs` and the bench workload, head RTL) | |
 | No transfer while the logic behind a port is in reset | readies and `rec_valid` low at every edge in reset | `rec_valid` low from E+2 through H+1 and the readies through H+2; until the links are started an item is taken only two edges after it was seen with its ready low, and a picture start only where the other link offers one; in every bench run (head RTL) | |
-| Cells | about 48,000 (planned 96,000) | 130,735 synthesized, 143,226 placed at the end without taps and fill | 131,735 and 143,334 |
+| Cells | about 48,000 (planned 96,000) | 130,735 synthesized, 143,228 placed at the end without taps and fill | 131,735 and 143,334 |
 | Outline | east-west 1.5 x north-south, 50% start | 293.22 x 195.48 um core, 52.7% at the end (cells and macros) | the same |
-| Scan | 16 balanced chains | 16 chains of 1,096 to 1,101 flops: **our balance check fails** (chain 5 lost the five removed registers); the shift simulation flushes every chain of the final netlist | 16 chains of 1,100 and 1,101 |
+| Scan | 16 balanced chains | 16 chains of 1,100 and 1,101 flops (four flops moved into chain 5 after the five removed registers); the shift simulation flushes every chain of the final netlist | 16 chains of 1,100 and 1,101 |
 | Clock gating | throughout | 94.5% of 17,608 flops behind a gate | 94.5% of 17,613 |
-| Port-register skew | sign-off's limit 47.05 ps | 43.2 ps at SS, 30.6 ps at TT, 25.3 ps at FF | 44.0, 30.8 and 25.5 ps |
-| Clock slew at TT | at most 60 ps | **65.9 ps** at `u_predictor/fill_tu[17]`, 5 pins over | 59.5 ps |
-| Slew and capacitance | Liberty and SDC limits | **4 pins over** at SS (350.7 ps worst, at `eco_func_94/A`, against 320); capacitance passes; every switching port buffered | no pin over (307.6 ps worst) |
+| Port-register skew | sign-off's limit 47.05 ps | 43.4 ps at SS, 30.7 ps at TT, 25.4 ps at FF | 44.0, 30.8 and 25.5 ps |
+| Clock slew at TT | at most 60 ps | 54.7 ps at `u_residual_path/u_res_buf[2]/rdata[20]` | 59.5 ps |
+| Slew and capacitance | Liberty and SDC limits | no pin over (309.1 ps worst, at SS, against 320); capacitance passes; every switching port buffered | no pin over (307.6 ps worst) |
 | Pin sides, keep-outs, macro legality, supplies, layers M1 to M7 | floorplan plan | all pass on the final database; pins, pin order and outline equal to final-12's (sign-off's `frozen`) | all pass |
 | Detailed route | no marker | the ECO's router ends with no marker; sign-off's routing check finds none | the same |
 | DRC | no class beyond a stock block's | passes | passes |
 | LVS | clean | no short, no open, every port labelled (the kit has no device deck; metal traced to the cells' pins) | the same |
-| SLVT share | at most 28% of cells | 15.7% (22,462 of 143,226) | 15.7% |
+| SLVT share | at most 28% of cells | 15.7% (22,451 of 143,228) | 15.7% |
 | No control output unknown after reset | four-state simulation | pass on the RTL at the head (xcheck) | |
 | Static IR drop | 3% per rail | estimate, on the specification's estimated SRAM powers from abstract models (3.0 mW a 256x128, 1.2 mW a 128x64): 1.054% on VDD, 1.113% on VSS | 1.054% and 1.112% |
 | Power | on the workload | 85.06 mW at TT in func | 85.02 mW |
 
 ## What is open
 
-* The head RTL's layout (final-14) is not closed; each item needs an ECO
-  with new routing, which takes about two hours here and has not run:
-  * Slew: four new decoder cells (`eco_func_94`, `_95`, `_104`, `_113`)
-    read the inverted reset `_00_`, the QN output of the `rst_recon_n`
-    register at (135, 55), about 130 um away, and see 347 to 351 ps at SS
-    against 320. No buffer tree serves that net, so `flow/eco_func.tcl`'s
-    move to a tree's nearest net does not apply; an inverter fed from the
-    reset tree's nearest net (`net16720`) beside them would.
-  * Clock slew: five `u_predictor/fill_tu` registers see 65.9 ps at TT
-    against 60 (59.5 on final-12). `flow/drt_edges.tcl` removed the wires of
-    their leaf net among 27,368 nets before the ECO's route, and the router
-    took another path; the leaf driver is SLVT already. Keeping clock nets
-    out of that removal, or a leaf repeater, would serve.
-  * Scan balance: the five registers that the new RTL drops left chain 5
-    at 1,096 flops beside 1,100 and 1,101, which our scan check fails
-    (every chain shifts). Moving flops between chains needs new scan wires.
-  * `signoff/pending` lists the sign-off items (`gandera_ipr_eco:...`)
-    with their figures. The sign-off run that recorded final-14 read
-    `SIGNOFF FAIL gandera_ipr_eco (not signed off): 24 passed; failed:
-    equiv, slack, clocks, electrical; open: goals`, `equiv` and `slack`
-    only because the pending rows of final-13's misses found nothing to
-    fail; with those rows removed and these items listed, `--only
-    equiv,slack,electrical,clocks,goals` reads `SIGNOFF PARTIAL ... 2
-    passed; open: clocks, electrical, goals`.
-* The functional ECO's route is long: with the wires of every net that
-  crosses a router worker's edge removed first (`flow/drt_edges.tcl`,
-  against DRT-1231), it took 2 h 3 min at 14 threads and 47.8 GB for 558
-  changed nets (final-14).
+* The mending stage and the functional ECO's route are long: with the
+  wires of every net that crosses a router worker's edge removed first
+  (`flow/drt_edges.tcl`, against DRT-1231), the route took 2 h 3 min for
+  558 changed nets (final-14) and 2 h 12 min for 17 (final-15), at 14
+  threads and 47.8 GB. Those removed wires are routed anew from their
+  guides, so an unchanged net can come out longer: on final-14 one clock
+  leaf, whose registers lie 92 um from its driver, went from 59.5 to 65.9
+  ps of slew; the mending stage's repeater rule now serves it.
+* `flow/eco_mend.tcl`'s rules are chosen by geometry, not by timing: the
+  clock repeater's rule finds a leaf by its registers' distance from the
+  driver (80 um), not by slew, and the scan moves keep each hop on one
+  clock net. Before routing the session times the edits only with pin
+  loads on the changed nets; sign-off judged the routed result.
 * Sign-off: the specification's throughput goals (below) are open, so the
-  verdict is OPEN, not PASS, on final-12, where every other check passed,
-  and could be no better than OPEN on the head RTL's layout.
+  verdict is OPEN, not PASS, on final-12 and final-15, where every other
+  check passed.
 * No clean `make signoff` from an empty build has run with the head's
   flow. grt-10 and final-12 came from an empty build stage by stage: 1 h 53
   min to global routing at 10 threads, 2 h 6 min of detailed routing at
@@ -146,8 +130,8 @@ head.
   buffers.
 * Two mutants survive, both equivalent (`store_right` stuck at 1 on legal
   streams, and bit 9 of a hazard span end, proved by `make hazard-equiv`).
-* Margins are thin: on final-14 setup +13.3 ps at SS, hold +9.5 ps at FF
-  and port-register skew 43.2 ps against 47.05 (final-12: +10.6 ps, +7.1
+* Margins are thin: on final-15 setup +11.1 ps at SS, hold +9.8 ps at FF
+  and port-register skew 43.4 ps against 47.05 (final-12: +10.6 ps, +7.1
   ps, 44.0 ps and clock slew 59.5 ps against 60 at TT). The scan restitch still makes hops from early-clocked port
   registers to gated flops, which the fix ECO mends with delay cells where
   needed.
@@ -194,7 +178,7 @@ swap together (final-5).
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlist, SPEF, the func and shift SDC as sign-off reads them, pin order, and timing models at SS and FF |
 | `make pairs` | the interval and latency sweep over TU pairs, every pair of modes in mid-row and the configuration bits and TU flags at width 32 (`tests/pairs`, about 17 minutes at 5 jobs); `PAIRS_QUICK=1` runs a sample of 9,388 cases, `tests/cases/pairs_w32_worst.txt` as `PAIRS_CASES` reruns the slowest width-32 pairs, and `tests/cases/pairs_malformed.txt` as `PAIRS_CASES` must fail |
 | `make signoff` | every stage to GDS, then the sign-off command, our own checks and the hand-off views |
-| `make eco-func` | the head's RTL as a functional ECO on the routed database in `build/flow` (`ECO_FUNC_BASE`): synthesis in `build/eco_func`; the patch by function, proposed by random simulation and proven by ABC (`flow/eco_func_patch.py`); the edits, new reads of a buffer tree's root moved to its nearest net, repair and route (`flow/eco_func.tcl`); then the `eco-func-swap` stage: SLVT swaps on paths within `ECO_FUNC_SWAP_MARGIN` (10 ps) with no new routing, fill, final report and GDS; `runs/final-14.rst`. `flow/eco_func_split.tcl` is no longer in it: it ran at 4cb5823 (final-13) |
+| `make eco-func` | the head's RTL as a functional ECO on the routed database in `build/flow` (`ECO_FUNC_BASE`): synthesis in `build/eco_func`; the patch by function, proposed by random simulation and proven by ABC (`flow/eco_func_patch.py`); the edits, new reads of a buffer tree's root moved to its nearest net, repair and route (`flow/eco_func.tcl`, `runs/final-14.rst`); then the `eco-func-mend` stage (`flow/eco_mend.tcl`): an inverter from the reset tree for far reads of the inverted reset (`ECO_FUNC_INVERTED`), a repeater for clock leaves whose registers lie over 80 um from the driver, scan chains balanced to one flop, and the changed nets routed again; then the `eco-func-swap` stage: SLVT swaps on paths within `ECO_FUNC_SWAP_MARGIN` (10 ps) with no new routing, fill, final report and GDS; `runs/final-15.rst`. `flow/eco_func_split.tcl` is no longer in it: it ran at 4cb5823 (final-13) |
 | `make eco-prove-test`, `make eco-prove-bad` | the patch's prover on pairs that random values cannot tell apart, and the same pairs judged by random values alone, which must fail |
 | `make eco-func-signoff` | the sign-off command with `signoff/gandera_ipr_eco.toml` on the ECO's result, our own checks and the hand-off views from it; starts no flow stage |
 
@@ -209,11 +193,14 @@ and its sign-off run 30 with `-j 14`. On final-14 (14 threads) the
 `eco-func` stage took 150 minutes (the patch 40 s, the route 123 min) with
 its synthesis already built, the `eco-func-swap` stage 19, and `make
 eco-func-signoff` 50 for the sign-off run with `-j 14` (its routing check
-the longest) and about 10 more for the hand-off views. `make signoff` and
+the longest) and about 10 more for the hand-off views. On final-15 the
+`eco-func-mend` stage took 139 minutes (the route 132 min) and the swap
+stage 18, so `make eco-func` from an empty build would take about 5 h 10
+min after synthesis. `make signoff` and
 `make eco-func-signoff` run the sign-off command with `--record`, whose
 `record` check compares the run's figures with `runs/signoff.csv`, the main
 figures of the last full run of each configuration (final-12 as
-`gandera_ipr`, final-14 as `gandera_ipr_eco`).
+`gandera_ipr`, final-15 as `gandera_ipr_eco`).
 
 `build/` is a link to a folder under `/var/cache`, so a clean checkout starts
 empty and every result is rebuilt from committed files. Stages run again when
